@@ -34,8 +34,8 @@ place_inputs     := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(L
 cts_inputs       := $(BUILD)/place/place.odb flow/cts.tcl $(LIBRARY) $(SDC)
 grt_inputs       := $(BUILD)/cts/cts.odb flow/grt.tcl $(LIBRARY) $(SDC)
 route_inputs     := $(BUILD)/grt/grt.odb flow/route.tcl $(LIBRARY) $(SDC)
-eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
-final_inputs     := $(BUILD)/eco/eco.odb flow/final.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+final_inputs     := $(BUILD)/eco/eco.odb flow/final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 
 STAGES := floorplan macros pins scan pdn place cts grt route eco final
 

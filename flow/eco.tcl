@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/lib.tcl
+source flow/budgets.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 flow_begin eco $from
 flow_read_sdc 1
@@ -121,7 +122,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup is repaired with the input budgets counted as sign-off counts them
+# at the slow corner, and hold with the budgets of both corners.
+flow_input_reference slow
 repair_timing -setup -setup_margin $flow(eco_setup_margin_ns) -repair_tns 100 -verbose
+flow_input_reference both
 
 # repair_design is left out here. Without estimates for the wires that it
 # adds, it took a fanout buffer with a 1.18 ns slew for a good one.

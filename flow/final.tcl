@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/lib.tcl
+source flow/budgets.tcl
 source flow/parasitics.tcl
 flow_begin final eco
 flow_read_sdc 1
@@ -20,3 +21,9 @@ write_sdc -no_timestamp $flow(dir)/$flow(design).sdc
 flow_report_design final
 flow_report_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir)/final.drv.rpt
+
+# Setup with the input budgets counted as sign-off counts them at the slow
+# corner, for the run records
+flow_input_reference slow
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $flow(dir)/final.setup_slow_budget.rpt
+report_worst_slack -max -corner slow >> $flow(dir)/final.setup_slow_budget.rpt
