@@ -26,4 +26,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir
 # corner, for the run records
 flow_input_reference slow
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $flow(dir)/final.setup_slow_budget.rpt
-report_worst_slack -max -corner slow >> $flow(dir)/final.setup_slow_budget.rpt
+report_worst_slack -max >> $flow(dir)/final.setup_slow_budget.rpt
