@@ -15,8 +15,8 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The figures in these notes come from the sign-off
-run of r07 (sign-off OPEN), and the views' figures from r06 unless another run is named.
+repository (section 9). The figures in these notes come from run r11 and
+its sign-off run unless another run is named.
 
 2 Views
 =======
@@ -66,9 +66,10 @@ View                                Content
 ``make views`` also compares the ports of the LEF, both models, the netlist,
 the RTL and the pin-order file, and ``make views-check`` times both models
 under the hand-off SDC against the flat layout. The models' setup and hold
-checks carry no on-chip variation. On r07 (sign-off OPEN), and the views' figures from r06 input setup slack read up to
-0.23 ns and input hold slack up to 0.34 ns better through the slow
-model than on the flat layout, and output slacks agreed within 0.033 ns. The
+checks carry no on-chip variation. On r11, input setup slack read up to
+0.233 ns and input hold slack up to 0.323 ns better through the slow model
+than on the flat layout (0.101 ns and 0.114 ns through the fast model), and
+output slacks agreed within 0.032 ns at both corners. The
 chip must keep that margin at the block's inputs. The 4 ns bound on
 ``rst_n`` and ``axil_rst_n`` can only be checked on the flat layout.
 
@@ -94,14 +95,16 @@ the block's trees at the slow corner are given below, from the register
 clock pins' arrival taken midway between early and late.
 
 =============  ===========  ===========================================
-Clock          Mean         Least, greatest and fast corner
+Clock          Mean         Least and greatest register arrival
 =============  ===========  ===========================================
-``clk``        3.363 ns     not recorded (r07 spread 0.973 ns)
-``axil_clk``   3.632 ns     not recorded
+``clk``        3.363 ns     2.880 ns and 3.852 ns (9,574 registers)
+``axil_clk``   3.632 ns     3.583 ns and 3.662 ns (110 registers)
 =============  ===========  ===========================================
 
-These are the figures of r07, whose sign-off read OPEN; they are not those
-of a signed-off database.
+These are the figures of r11, measured by ``make clock-latency`` at the
+slow corner. The sign-off run of r11 gives the register means at the other
+corners: ``clk`` 2.121 ns typical and 1.442 ns fast, ``axil_clk`` 2.261 ns
+typical and 1.527 ns fast.
 
 The chip's tree must deliver both pins with the same latency, so that the
 two means stay 0.269 ns apart as in the block. The Liberty models carry
@@ -141,7 +144,8 @@ Only these two modes are constrained and signed off. A capture cycle with
 ``chevrotain.scan.json`` gives the order. The SRAMs' BIST ports are tied
 inactive, and the SRAMs are not on any chain. ``scan_en`` fans out through a
 buffer tree to every scan flip-flop and clock gate. It reaches the last clock
-gate 28.2 ns after the port at the slow corner, and neither mode times
+gate 28.2 ns after the port at the slow corner (r06; not measured again on
+r11), and neither mode times
 it switching, so the tester must hold ``scan_en`` steady for that long before
 the first capture edge.
 
@@ -154,8 +158,8 @@ joins them from TopMetal2, which the block leaves free, by vias onto the
 straps. The SRAMs' array supply is tied to ``VDD`` inside the block. The
 static IR drop limit of 3% per rail is shared with the chip grid. With
 every TopMetal1 strap taken as a source, as sign-off takes it by default,
-the block's own drop is 0.05% (r06) at 39.3 mW of workload power, and the rest of
-the 3% belongs to the chip grid.
+the block's own drop is 0.053% on VDD and 0.082% on VSS (r11 sign-off) at
+42.4 mW of workload power, and the rest of the 3% belongs to the chip grid.
 
 8 Timing budget and fill
 ========================

@@ -513,12 +513,15 @@ five modules                       ``default`` of a ``case``      unreachable: u
                                                                   indices
 =================================  =============================  ===============================================
 
-The mutants that survive the default draw are listed below. None of them
-changes a port.
+The mutants that survive the default draw are listed below. Survivor 2 has
+not been analysed, and no test that catches it has been added yet, so it
+stays open. None of the others changes a port.
 
 ======  ===============================================  =====================================================
 Number  Mutant                                           Reason
 ======  ===============================================  =====================================================
+2       ``u_mer.u_power.ideal_low[6]`` inverted at the   not analysed (open): no run of the bench shows a
+        adder input ``{1'b0, ideal_low}``                 difference at a port
 23      ``u_mer.u_derotator_odd.held_q`` never reset     the register is loaded in the cycle before every
                                                          product load, and the product registers are reset
 24      ``A_CLK`` of ``u_log_high`` inverted             the log writer holds the macros' inputs for whole

@@ -25,3 +25,10 @@ r07,global route,frozen 2368.80 x 1769.04,-0.171,-0.453,0.098,0,,,,60,r07_r08_cl
 r07,final,frozen 2368.80 x 1769.04,0.021,0.000,0.028,,0,95545,,,r07_r08_closure.rst
 r07,sign-off,frozen 2368.80 x 1769.04,-0.016,,0.038,,0,,,,r07_r08_closure.rst
 r08,final,frozen 2368.80 x 1769.04,0.050,0.000,0.040,,,,,,r07_r08_closure.rst
+r10,synthesis,,,,,,,74498,,,r10_r11_closure.rst
+r10,placement,frozen 2368.80 x 1769.04,-0.595,-11.055,-0.647,,,,,,r10_r11_closure.rst
+r10,clock tree,frozen 2368.80 x 1769.04,-0.025,-0.025,0.098,,,,,,r10_r11_closure.rst
+r10,global route,frozen 2368.80 x 1769.04,-0.171,-0.453,0.098,0,,,,,r10_r11_closure.rst
+r10,final,frozen 2368.80 x 1769.04,0.029,0.000,0.041,,0,95569,,,r10_r11_closure.rst
+r10,sign-off timing,frozen 2368.80 x 1769.04,-0.012,,0.038,,,,,,r10_r11_closure.rst
+r11,final,frozen 2368.80 x 1769.04,0.029,0.000,0.042,,0,95569,1536269,60.1,r10_r11_closure.rst

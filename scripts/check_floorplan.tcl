@@ -342,7 +342,8 @@ dict for {edge names} $order {
 # Scan chains
 # =============================================================================
 
-# Follows a net through buffers and inverters to the pins that it drives.
+# Follows a net through buffers, inverters and the delay cells of the hold
+# repair to the pins that it drives.
 proc scan_loads {net} {
   set loads {}
   set pending [list $net]
@@ -352,7 +353,7 @@ proc scan_loads {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
       } else {
         lappend loads $iterm
@@ -459,17 +460,49 @@ if {$flow(signal_layers) ne "Metal2-Metal5" || $flow(top_signal_layer) ne "Metal
 } else {
   pass "signals on $flow(signal_layers)"
 }
-set high_wires 0
+# Routed layers by net, from OpenROAD's wire length report, on a routed
+# database only
+set routed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-      incr high_wires
-      break
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set high_wires 0
+if {$routed} {
+  set lengths [file join [file dirname $database] check_floorplan.wire_length.txt]
+  report_wire_length -net * -detailed_route -verbose -file $lengths
+  set channel [open $lengths]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set header [lindex $lines 0]
+  set columns {}
+  foreach layer {TopMetal1 TopMetal2} {
+    set column [lsearch -exact $header ${layer}_wl]
+    if {$column < 0} {
+      fail "no column ${layer}_wl in $lengths"
     }
+    lappend columns $column
+  }
+  set nets 0
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != [llength $header] || [lindex $line 0] ne "drt:"} {
+      fail "unparsed line in $lengths: $line"
+      continue
+    }
+    incr nets
+    foreach column $columns {
+      if {$column >= 0 && [lindex $line $column] != 0} {
+        incr high_wires
+        break
+      }
+    }
+  }
+  if {$nets == 0} {
+    fail "no routed net in $lengths"
+  } elseif {!$high_wires} {
+    pass "$nets routed nets, none on TopMetal1 or TopMetal2"
   }
 }
 if {$high_wires} {
