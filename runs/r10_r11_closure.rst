@@ -213,4 +213,17 @@ The integration notes give these figures for the chip's tree.
 7 Repeat from a clean clone
 ===========================
 
-REPEAT_RESULT
+``make BUILD=build/r11 signoff SIGNOFF_FLAGS=--release`` ran from a fresh
+clone of commit 30cbd60 beside the lock folder, 20:42 to 21:08. Every stage
+up to GDS was taken as built, since the content of its inputs was unchanged;
+the views were written again, since their make rules go by file dates, and
+equalled the committed ones and the earlier SHA-256 sums. The project's own
+checks all passed, the floorplan check included, and the sign-off command
+read SIGNOFF PASS with the release bars: 31 checks passed, among them lock,
+rebuilt and record (21 figures within 2% of ``runs/signoff.csv``), and
+frozen, levels and faults had nothing to judge. Its DRC took 879 s and
+noted that the kit's extra rules were not run for a release of over 10,000
+cells; the recorded run of section 4 ran the whole deck of 862 rules.
+
+``.ci/run`` passed on a clean clone of 30cbd60 with an empty HOME in
+14 min 12 s, beside the sign-off run.
