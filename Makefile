@@ -213,6 +213,7 @@ ci:
 	scripts/four_state/run.sh --selftest
 	scripts/four_state/run.sh
 	$(MAKE) check-context
+	$(MAKE) check-mer-power
 	$(MAKE) ci-flow
 
 # CI runs the flow through placement, the flow's own checks and the early
@@ -237,6 +238,12 @@ clock-latency: $(BUILD)/final/final.odb
 	LATENCY_DB=$(BUILD)/final/final.odb LATENCY_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/clock_latency.log scripts/clock_latency.tcl
 
+# Unit bench of the MER unit's power sums, after its self-test
+.PHONY: check-mer-power
+check-mer-power:
+	tests/mer_power/run.sh --selftest $(BUILD)/mer_power
+	tests/mer_power/run.sh $(BUILD)/mer_power
+
 # Unit bench of the context register file, after its self-test
 .PHONY: check-context
 check-context:
@@ -257,6 +264,7 @@ signoff: gds views
 	scripts/four_state/run.sh --selftest || status=1; \
 	scripts/four_state/run.sh || status=1; \
 	$(MAKE) check-context || status=1; \
+	$(MAKE) check-mer-power || status=1; \
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \

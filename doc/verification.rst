@@ -513,15 +513,16 @@ five modules                       ``default`` of a ``case``      unreachable: u
                                                                   indices
 =================================  =============================  ===============================================
 
-The mutants that survive the default draw are listed below. Survivor 2 has
-not been analysed, and no test that catches it has been added yet, so it
-stays open. None of the others changes a port.
+The mutants that survive the default draw are listed below. None of them
+changes a port in any run of the top-level bench.
 
 ======  ===============================================  =====================================================
 Number  Mutant                                           Reason
 ======  ===============================================  =====================================================
-2       ``u_mer.u_power.ideal_low[6]`` inverted at the   not analysed (open): no run of the bench shows a
-        adder input ``{1'b0, ideal_low}``                 difference at a port
+2       ``u_mer.u_power.ideal_low[6]`` inverted at the   the MER reads the sums only through their leading
+        adder input ``{1'b0, ideal_low}``                one and the six bits below it; the unit bench of
+                                                         ``make check-mer-power`` compares every bit of both
+                                                         sums and fails on this mutant in its self-test
 23      ``u_mer.u_derotator_odd.held_q`` never reset     the register is loaded in the cycle before every
                                                          product load, and the product registers are reset
 24      ``A_CLK`` of ``u_log_high`` inverted             the log writer holds the macros' inputs for whole
@@ -534,3 +535,20 @@ Number  Mutant                                           Reason
 92      ``u_correlator.divide_step`` never reset         the step count is cleared before every division and
                                                          read only during it
 ======  ===============================================  =====================================================
+
+Unit bench of the power sums
+============================
+
+``tests/mer_power/mer_power_tb.sv`` drives ``chevrotain_mer_power`` with 200
+bursts of random levels, error values and ideal codes (one burst in three
+with levels of 12 or less and errors of 15 or less, so that the low bits of
+the sums reach the MER), sums the squared error magnitudes and squared
+levels itself, and compares them bit by bit with the unit's ``error_power``
+and ``ideal_power``, read through the hierarchy, once the unit gives its
+MER. It does not check the MER's logarithm. ``make check-mer-power`` runs
+its self-test first, in which the bench must fail on two edited copies of
+the unit: bit 6 of the ideal sum inverted at the adder (mutant 2 of the
+sign-off draw) and the error sum's carry into its high half dropped. Both
+``make ci`` and ``make signoff`` run it. The sign-off mutant check judges
+its mutants by the top-level bench only, so it still counts mutant 2 as a
+survivor.
