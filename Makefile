@@ -31,10 +31,10 @@ pins_inputs      := $(BUILD)/macros/macros.odb flow/pins.tcl flow/pin_order.tcl 
 scan_inputs      := $(BUILD)/pins/pins.odb flow/scan.tcl $(LIBRARY) $(SDC)
 pdn_inputs       := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LIBRARY)
 place_inputs     := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_enable.tcl flow/scan_stitch.tcl $(LIBRARY) $(SDC)
-cts_inputs       := $(BUILD)/place/place.odb flow/cts.tcl $(LIBRARY) $(SDC)
+cts_inputs       := $(BUILD)/place/place.odb flow/cts.tcl flow/scan_enable.tcl $(LIBRARY) $(SDC)
 grt_inputs       := $(BUILD)/cts/cts.odb flow/grt.tcl $(LIBRARY) $(SDC)
 route_inputs     := $(BUILD)/grt/grt.odb flow/route.tcl $(LIBRARY) $(SDC)
-eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/clock_repair.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 final_inputs     := $(BUILD)/eco/eco.odb flow/final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 
 STAGES := floorplan macros pins scan pdn place cts grt route eco final
@@ -246,6 +246,7 @@ views-selftest: views
 # through placement with its own checks.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	tests/measurement_targets_selftest.sh
 	scripts/four_state/run.sh --selftest
 	scripts/four_state/run.sh
 	$(MAKE) check-context
@@ -267,9 +268,16 @@ check-selftest: $(BUILD)/place/place.odb
 	tests/check_floorplan_selftest.sh
 	tests/ci_constraints_selftest.sh
 
+# Measurements read the database that they are given and never start a
+# stage: each fails plainly where its database or parasitics are missing.
+# On run r13 a measurement asked for the final database while the repair
+# stage ran, and make started a second repair stage on the same folder.
+measured_files = test -f $(1) && test -f $(2) || { echo "$(3): no $(1) or $(2); make gds builds them" >&2; exit 1; }
+
 # Clock latency of the final database by tree stage, after its self-test
 .PHONY: clock-latency
-clock-latency: $(BUILD)/final/final.odb
+clock-latency:
+	@$(call measured_files,$(BUILD)/final/final.odb,$(BUILD)/final/$(DESIGN).slow.spef,clock-latency)
 	tests/clock_latency_selftest.sh
 	LATENCY_DB=$(BUILD)/final/final.odb LATENCY_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/clock_latency.log scripts/clock_latency.tcl
@@ -278,7 +286,8 @@ clock-latency: $(BUILD)/final/final.odb
 # tester holds scan_en for SCAN_ENABLE_HOLD_NS before a capture edge.
 SCAN_ENABLE_HOLD_NS ?= 10
 .PHONY: scan-enable
-scan-enable: $(BUILD)/final/final.odb
+scan-enable:
+	@$(call measured_files,$(BUILD)/final/final.odb,$(BUILD)/final/$(DESIGN).slow.spef,scan-enable)
 	SCAN_ENABLE_DB=$(BUILD)/final/final.odb tests/scan_enable_selftest.sh
 	SCAN_ENABLE_DB=$(BUILD)/final/final.odb SCAN_ENABLE_HOLD_NS=$(SCAN_ENABLE_HOLD_NS) \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/scan_enable.log scripts/scan_enable_settle.tcl

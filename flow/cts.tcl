@@ -225,15 +225,15 @@ foreach clock {clk axil_clk} {
 }
 puts "cts: $clones gate clones"
 
-# The trunk nets run at twice the width and spacing.
-create_ndr -name clock_trunk \
-  -width   {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
-  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
-foreach net [$block getNets] {
-  if {[regexp {^(clk|axil_clk)_(root|center_\d+|branch_\d+)_net$} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
+# The trunk nets are routed like every other net, at the layers' own width
+# and spacing on Metal2 to Metal5. On run r13 a rule of double width and
+# spacing on them stopped the second repair round with DRT-0206, and the
+# extraction read clk 0.35 ns faster than the global route, which estimates
+# every wire at the layer's own width (specification, section 5.4).
+
+# The scan enable tree is built again over the gates and their clones, so
+# that no clone hangs on a leaf of the tree built at placement.
+source flow/scan_enable.tcl
 
 global_connect
 detailed_placement
@@ -349,10 +349,15 @@ estimate_parasitics -placement
 # Balance
 # =============================================================================
 
-# Each level is balanced by size from the top down. A buffer whose output
-# clock arrives early against the level's first median is made one size
-# smaller, a late one a size larger, as long as its output slew stays in the
-# limit. The SRAM taps are on the tree by then, so their loads count.
+# Each level is balanced by size from the top down, against a target at the
+# level's upper quartile of output arrivals. A buffer whose output clock
+# arrives early is made one size smaller, so that early groups are delayed
+# rather than late ones driven harder: on run r13 a median target and free
+# upsizing made 1,093 of the 2,303 leaf buffers sg13g2_buf_16. A late buffer
+# may grow one size above the level's own, and a buffer is grown again where
+# its output slew passes the limit. A buffer that drives an SRAM tap is not
+# made smaller, since the tap's latency was set against it. The SRAM taps
+# are on the tree by then, so their loads count.
 # Late clock arrival at a pin in ns, quicker to read than pin_latency
 proc late_arrival {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -363,8 +368,18 @@ proc late_arrival {pin_name} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+proc drives_tap {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[string match sram_clock_tap_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc balance_level {clock level} {
   global flow
+  set sizes $flow(cts_balance_sizes)
   set block [ord::get_db_block]
   set buffers {}
   foreach inst [$block getInsts] {
@@ -372,36 +387,41 @@ proc balance_level {clock level} {
       lappend buffers $inst
     }
   }
+  if {![llength $buffers]} {
+    return 0
+  }
+  set largest [expr {min([lsearch $sizes [[[lindex $buffers 0] getMaster] getName]] + 1, [llength $sizes] - 1)}]
   set changed 0
-  set median ""
+  set target ""
   foreach round {1 2 3} {
     sta::worst_slack_cmd max
     set arrivals {}
     foreach inst $buffers {
       lappend arrivals [late_arrival [$inst getName]/X]
     }
-    if {$median eq ""} {
+    if {$target eq ""} {
       set sorted [lsort -real $arrivals]
-      set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+      set target [lindex $sorted [expr {(3 * [llength $sorted]) / 4}]]
     }
     set moves 0
     foreach inst $buffers arrival $arrivals {
-      set offset [expr {$arrival - $median}]
+      set offset [expr {$arrival - $target}]
       if {abs($offset) < $flow(cts_balance_tolerance_ns)} continue
       set old [[$inst getMaster] getName]
-      set index [expr {[lsearch $flow(cts_balance_sizes) $old] + ($offset < 0 ? -1 : 1)}]
-      if {$index < 0 || $index >= [llength $flow(cts_balance_sizes)]} continue
-      replace_cell [$inst getName] [lindex $flow(cts_balance_sizes) $index]
+      set index [expr {[lsearch $sizes $old] + ($offset < 0 ? -1 : 1)}]
+      if {$index < 0 || $index > $largest} continue
+      if {$offset < 0 && [drives_tap $inst]} continue
+      replace_cell [$inst getName] [lindex $sizes $index]
       incr moves
     }
     sta::worst_slack_cmd max
     foreach inst $buffers {
       set master [[$inst getMaster] getName]
-      set index [lsearch $flow(cts_balance_sizes) $master]
+      set index [lsearch $sizes $master]
       while {[get_property [get_pins [$inst getName]/X] slew_max] > $flow(cts_balance_slew_ns) \
-          && $index < [llength $flow(cts_balance_sizes)] - 1} {
+          && $index < [llength $sizes] - 1} {
         incr index
-        replace_cell [$inst getName] [lindex $flow(cts_balance_sizes) $index]
+        replace_cell [$inst getName] [lindex $sizes $index]
         sta::worst_slack_cmd max
       }
     }
@@ -431,6 +451,7 @@ foreach entry $sram_pins {
 puts $channel [format "final    clk %.3f ns  axil_clk %.3f ns" [mean_latency clk] [mean_latency axil_clk]]
 close $channel
 puts [exec cat $flow(dir)/latency.rpt]
+flow_report_clock_means trees
 flow_save trees
 
 # =============================================================================
@@ -456,5 +477,6 @@ estimate_parasitics -placement
 report_clock_skew > $flow(dir)/cts.skew.rpt
 flow_report_design cts
 flow_report_timing cts
+flow_report_clock_means cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir)/cts.drv.rpt
 flow_save

@@ -48,6 +48,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock balance on the extracted wires, ahead of every other repair
+source flow/clock_repair.tcl
+set channel [open $flow(dir)/${from}_clock_repair.rpt w]
+puts $channel "clock repair: [clock_repair_spread $channel] size steps"
+clock_repair_means $channel
+close $channel
+puts [exec cat $flow(dir)/${from}_clock_repair.rpt]
+flow_report_clock_means ${from}_clock_repair
+
 # Register clock pins that see too slow an edge get a buffer of their own at
 # the centre of those pins, so that the rest of their net keeps its timing.
 # On run r07 two gated leaves were driven from about 450 um.
@@ -159,13 +168,14 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-# A trunk net routed again drops its rule of double width and spacing. On run
-# r13 the detailed router stopped with DRT-0206 on a branch net that it had
-# to route again at double width.
-dict for {name net} $touched {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# Nets that the clock repair rewired without changing a cell on them
+foreach name $clock_repair_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
+}
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -11,4 +11,5 @@ flow_begin eco $from
 flow_read_sdc 1
 flow_extract $flow(dir)/${from}_extracted
 flow_report_timing ${from}_extracted
+flow_report_clock_means ${from}_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir)/${from}_extracted.drv.rpt

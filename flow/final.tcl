@@ -20,6 +20,7 @@ write_sdc -no_timestamp $flow(dir)/$flow(design).sdc
 
 flow_report_design final
 flow_report_timing final
+flow_report_clock_means final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir)/final.drv.rpt
 
 # Setup with the input budgets counted as sign-off counts them at the slow

@@ -22,6 +22,7 @@ global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow(dir)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report_timing global_route
+flow_report_clock_means global_route
 
 # =============================================================================
 # Repair
@@ -56,5 +57,6 @@ estimate_parasitics -global_routing
 
 flow_report_design grt
 flow_report_timing grt
+flow_report_clock_means grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(dir)/grt.drv.rpt
 flow_save

@@ -140,6 +140,10 @@ proc insert_net_buffer {net master name x y} {
 # clk's longer nets take up.
 proc flow_match_clock_means {channel offset} {
   set block [ord::get_db_block]
+  # The size changes of the balance leave the estimates stale: on run r13
+  # the first reading of axil_clk, 1.198 ns, was stale, and its delay chain
+  # grew to nine buffers.
+  estimate_parasitics -placement
   foreach step {0 1 2 3} {
     sta::worst_slack_cmd max
     set clk_latency [mean_clock_arrival clk slow]
@@ -244,6 +248,39 @@ proc flow_report_timing {name} {
   report_checks -path_delay max -group_path_count 20 -scenes slow -format end > $flow(dir)/$name.setup_ends.rpt
   report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $flow(dir)/$name.setup_path.rpt
   report_checks -path_delay min -scenes fast -digits 3 > $flow(dir)/$name.hold_path.rpt
+}
+
+# Mean, least and greatest register arrival of a clock at the slow corner in
+# ns, midway between early and late as sign-off takes a register's latency,
+# and the number of registers.
+proc flow_clock_figures {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set values {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      lappend values [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  if {![llength $values]} {
+    error "flow_clock_figures: no register arrival of $clock at the slow corner"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# The clock figures of a stage, so that the estimates of each stage can be
+# set against the extraction
+proc flow_report_clock_means {name} {
+  global flow
+  set file $flow(dir)/$name.clock.rpt
+  set channel [open $file w]
+  foreach clock {clk axil_clk} {
+    lassign [flow_clock_figures $clock] mean least greatest count
+    puts $channel [format "%-9s mean %.3f ns  least %.3f ns  greatest %.3f ns  spread %.3f ns  registers %d" \
+      $clock $mean $least $greatest [expr {$greatest - $least}] $count]
+  }
+  close $channel
+  puts [exec cat $file]
 }
 
 proc flow_report_design {name} {

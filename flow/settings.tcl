@@ -158,9 +158,17 @@ set flow(cts_balance_slew_ns)      0.15
 # trial 0.6 ns slower than its cells and balanced axil_clk against that.
 set flow(clock_rc_layer)       Metal4
 
-# On the global route of trial t6 the mean of clk came out 0.224 ns and that
-# of axil_clk 0.061 ns later than at the clock tree stage.
-set flow(axil_clk_offset_ns)   0.16
+# The clock tree stage aims axil_clk at clk's mean as estimated there. The
+# repair after routing sets the delay chain again from the extracted wires
+# (flow/clock_repair.tcl). On run r13 an offset of 0.16 ns, taken from the
+# global route of trial t6, left axil_clk 0.332 ns late once extracted.
+set flow(axil_clk_offset_ns)   0.0
+
+# The repair after routing keeps every clk register within this much of the
+# registers' mean, against the goal of a 0.5 ns spread, and the mean of
+# axil_clk within the second figure of clk's, against the goal of 0.15 ns.
+set flow(clock_repair_window_ns)  0.2
+set flow(clock_repair_offset_ns)  0.07
 
 # =============================================================================
 # Routing
