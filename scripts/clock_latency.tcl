@@ -372,6 +372,16 @@ foreach clock_object [all_clocks] {
     }
   }
   puts "  cells: [join [lmap {name count} [lsort -stride 2 $masters] {format "%s %d" $name $count}] {, }]"
+  puts "  cells by stage and size:"
+  foreach stage $stages {
+    if {![dict exists $cells $stage]} continue
+    set counted {}
+    foreach name [dict get $cells $stage] {
+      dict incr counted [string map {sg13g2_ ""} $name]
+    }
+    puts [format "    %-20s %s" [dict get $stage_titles $stage] \
+      [join [lmap {name count} [lsort -stride 2 $counted] {format "%s %d" $name $count}] {, }]]
+  }
   report_stages registers $registers $cells
   report_stages "clock gates" $gates $cells
   report_stages "SRAM clock pins" $macros $cells
