@@ -87,6 +87,34 @@ proc scan_loads {net} {
   return $found
 }
 
+# The input port that drives a clock pin, through the clock tree's buffers,
+# delay cells, inverters and clock gates. The placement stage's
+# scan_source_port stops at delay cells, which only the tree's balance
+# brings onto the clock nets.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} continue
+      set inst [$candidate getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?lgcp} $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)[a-z0-9]*_[0-9]+$} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Instance names as the netlist spells them, without the escapes of odb
 proc netlist_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -129,7 +157,7 @@ for {set index 0} {$index < $count} {incr index} {
       error "scan: [$target getName] is reached twice"
     }
     dict set on_chain [$target getName] $index
-    set source [scan_source_port [$target findITerm CLK]]
+    set source [clock_port_of [$target findITerm CLK]]
     if {$clock eq ""} {
       set clock $source
     } elseif {$source ne $clock} {

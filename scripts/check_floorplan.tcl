@@ -368,8 +368,9 @@ proc scan_loads {net} {
   return $loads
 }
 
-# The input port that a pin comes from, through buffers, inverters and
-# clock gates.
+# The input port that a pin comes from, through buffers, inverters, delay
+# cells and clock gates. The clock tree's balance puts delay cells on the
+# clock nets.
 proc source_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -385,7 +386,7 @@ proc source_port {iterm} {
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_s?lgcp} $master]} {
         set next [[$inst findITerm CLK] getNet]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
         set next [[$inst findITerm A] getNet]
       }
     }
