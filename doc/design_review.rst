@@ -102,7 +102,7 @@ R-6     ``constraints/*.sdc`` source a file of the  medium    hand-off SDC with 
 ======  ==========================================  ========  ==============================================  ==========================
 
 The findings of the review of release 1.0 are listed in the table below.
-The run that covers each is the release run of 1.1 (r13).
+The run that covers each is the release run of 1.1 (r14).
 
 ======  ==========================================  ========  ==============================================  ==========================
 ID      Failing case                                Severity  Fix                                             Covered by
@@ -125,6 +125,26 @@ R-9     ``scan_en`` settles 32.0 ns after the port  medium    the chain replaced
         leaves 616 enable pins unsettled (r11)
 R-10    the views' make rules follow file dates,    low       each view made again only when the content of   ``make views`` run twice,
         so a fresh clone writes every view again              the files it reads changes                      and after ``touch``
+======  ==========================================  ========  ==============================================  ==========================
+
+The findings of the review of run r13 are listed in the table below. The
+run that covers each is the release run of 1.1 (r14).
+
+======  ==========================================  ========  ==============================================  ==========================
+ID      Failing case                                Severity  Fix                                             Covered by
+======  ==========================================  ========  ==============================================  ==========================
+R-11    a fresh clone of ``main`` holds no tags,    medium    each release named by its commit in the         README, section 2;
+        so ``git checkout v1.0`` in the README                README and its release record, with the         ``runs/release_1.0.rst``,
+        fails as a new user would try it                      command that rebuilds it from that commit;      ``runs/r14_release_1.1.rst``
+                                                              tags set as well, but nothing relies on them
+R-12    while a repair stage ran, ``make            medium    both targets check for the final database and   ``tests/measurement_``
+        clock-latency`` and ``make scan-enable``              its parasitics and fail with a message naming   ``targets_selftest.sh`` in
+        on the same build folder asked for the                them; they no longer depend on the stage rule   ``make ci``, seen failing
+        final database and started a third                                                                    on the old rule
+        repair stage (r13)
+R-13    the trunk's estimate disagreed with its     medium    trunk routed at the layers' own width; every    ``*.clock.rpt`` of each
+        extraction by 0.35 ns, and no record set              stage writes the register means of ``clk``      stage, table in
+        the stages' estimates side by side                    and ``axil_clk`` (``flow_report_clock_means``)  ``runs/r14_release_1.1.rst``
 ======  ==========================================  ========  ==============================================  ==========================
 
 2 Budgets rechecked

@@ -15,9 +15,8 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of release 1.0
-(run r11). Figures of run r13 come from its routed database before the
-repair stage, as the README explains, and each names its run.
+repository (section 9). The views of ``views/`` are those of release 1.1
+(run r14, signed off at commit 141b1ef), and each figure names its run.
 
 2 Views
 =======
@@ -76,10 +75,10 @@ the layout at any port. ``write_timing_model`` sets the SDC's derates aside
 while it times the block, so the values it writes are rewritten from the
 layout's own derated paths. Output arcs are fitted at the SDC's load of
 10 fF, and other loads follow the slope that ``write_timing_model`` gives.
-On the release database (r13) the worst optimism of any port was
-0.015 ns through the slow model and 0.013 ns through the fast model
-when the new models were written from the database of r11 (the committed
-models of release 1.0 read 0.323 ns and 0.114 ns).
+On the release database (r14, ``make views-check``) no port reads more
+than 0.003 ns more slack through the slow model, nor 0.002 ns through the
+fast model, in either mode (the committed models of release 1.0 read
+0.323 ns and 0.114 ns on r11).
 
 3 Pins
 ======
@@ -107,21 +106,24 @@ arrival taken midway between early and late.
 =============  ===========  ===========================================
 Clock          Mean         Least and greatest register arrival
 =============  ===========  ===========================================
-``clk``        1.720 ns    1.530 ns and 2.085 ns (9,574 registers)
-``axil_clk``   2.052 ns    2.005 ns and 2.073 ns (110 registers)
+``clk``        1.770 ns    1.575 ns and 1.968 ns (9,574 registers)
+``axil_clk``   1.803 ns    1.757 ns and 1.831 ns (110 registers)
 =============  ===========  ===========================================
 
-These are the figures of the routed database of r13 before its repair
-stage, measured by ``scripts/clock_latency.tcl`` at the slow corner, since
-r13 has no final database (README). Release 1.0 read 3.363 ns and
-3.632 ns. The sign-off timing groups on the same database give the
-register means at the other corners: ``clk`` 1.143 ns typical and 0.805 ns fast, ``axil_clk`` 1.280 ns
-typical and 0.868 ns fast.
+These are the figures of the final database of run r14, release 1.1,
+measured by ``make clock-latency`` at the slow corner. Release 1.0 read
+3.363 ns and 3.632 ns. The sign-off clock check on the same database gives
+the register means at the other corners: ``clk`` 1.157 ns typical and 0.801 ns fast, ``axil_clk`` 1.126 ns
+typical and 0.764 ns fast. The
+registers' arrivals spread over 0.394 ns for ``clk`` and 0.075 ns for
+``axil_clk``, and sign-off reads a clock skew of 0.394 ns, a port skew of 0.195 ns and a
+clock slew of 102.3 ps at the typical corner. The SRAM clock pins are clocked 1.165 to
+1.497 ns after the port, ahead of the registers.
 
 The chip's tree must deliver both pins with the same latency, so that the
-two means stay 0.332 ns apart as in the block. The Liberty models carry
+two means stay 0.033 ns apart as in the block. The Liberty models carry
 these delays on their clock arcs. The split of the latency by tree stage is
-recorded in ``runs/r13_release_1.1.rst``.
+recorded in ``runs/r14_release_1.1.rst``.
 
 5 Resets
 ========
@@ -158,17 +160,19 @@ inactive, and the SRAMs are not on any chain.
 
 ``scan_en`` drives the scan enable pin of all 9,684 scan flip-flops and
 432 clock gates through a buffer tree of five levels of fanout eight
-(``flow/scan_enable.tcl``), which replaces the chain of 75 buffers that the
-timing-driven placement strung across the die in release 1.0. Neither mode
+(``flow/scan_enable.tcl``), built again over the gate clones once the
+clock tree is built, which replaces the chain of 75 buffers that the
+timing-driven placement strung across the die in release 1.0. Later
+repairs add buffers on some long branches, up to 15 on a path in r14. Neither mode
 times it switching, so ``make scan-enable`` measures its settle time at the
 slow corner in ``shift``, from an edge at the block's port, and fails where
 a pin settles later than the tester's hold. The figures are given below.
 
 ======================  ===========  ===========  ==============================
-Latest load             r11 (1.0)    r13 (1.1)    Buffers on the path (r13)
+Latest load             r11 (1.0)    r14 (1.1)    Buffers on the path (r14)
 ======================  ===========  ===========  ==============================
-clock gate              28.6 ns      6.97 ns      33
-flip-flop               32.0 ns      6.80 ns      32
+clock gate              28.6 ns      3.04 ns      15
+flip-flop               32.0 ns      3.13 ns      15
 ======================  ===========  ===========  ==============================
 
 The tester must hold ``scan_en`` steady for at least 10 ns at the block's
@@ -199,11 +203,11 @@ Net      TopMetal2 strap centres     TopMetal1 strap centres      Feed points
 ``VSS``  12, y 108.36 to 1758.36 um  32, x 30.08 to 2373.68 um    384
 =======  ==========================  ===========================  ===========
 
-At 42.4 mW each rail carries about 35 mA, so each strap of the assumed grid
-carries about 3 mA, far below the 160 mA that the kit's current density
+At 34.5 mW (r14) each rail carries about 29 mA, so each strap of the
+assumed grid carries about 2.4 mA, far below the 160 mA that the kit's current density
 limit allows a 10 um TopMetal2 strap. At the kit's 0.0145 ohm per square
 one strap across the block measures 3.5 ohm, and fed from both ends it
-drops about 1.3 mV at its middle, which is the chip's share (a hand
+drops about 1.1 mV at its middle, which is the chip's share (a hand
 estimate). The block's own static drop is given below.
 
 ==============================================  ===========  ===========
@@ -211,7 +215,7 @@ Feed                                            ``VDD``      ``VSS``
 ==============================================  ===========  ===========
 along every TopMetal1 strap (r11 sign-off)      0.053%       0.082%
 at the TopMetal2 crossings (r11)                0.054%       0.083%
-at the TopMetal2 crossings (r13 sign-off)       not run      not run
+at the TopMetal2 crossings (r14 sign-off)       0.054%       0.117%
 ==============================================  ===========  ===========
 
 The limit of 3% per rail is shared with the chip grid. A chip grid of

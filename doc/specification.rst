@@ -639,13 +639,34 @@ The engine band and the SRAM rows are balanced by level count, not by
 geometry, because the registers lie unevenly around the SRAM rows and an
 H-tree would put taps over the macros. What is left of the skew comes from
 wire lengths and loads within a level. Once the tree is placed, each level
-from the centers down is balanced by size: a cell whose clock arrives more
-than 0.03 ns before the level's median is made one size smaller, a late one
-one size larger, from ``sg13g2_dlygate4sd1_1`` through ``buf_1`` to
-``buf_16``, while its slew stays under 0.15 ns. The trunk nets of the root,
-the centers and the branches are routed at twice the width and spacing.
-The tree's wires are estimated as Metal4, on which the router lays the
-trunk.
+from the centers down is balanced by size against the upper quartile of
+its output arrivals: a cell whose clock arrives more than 0.03 ns before
+that target is made one size smaller, from ``buf_16`` through ``buf_1`` to
+``sg13g2_dlygate4sd1_1``, so that early groups are delayed rather than late
+ones driven harder. A late cell may grow one size above its level's own
+cell, and any cell grows again where its slew would pass 0.15 ns. A cell
+that drives an SRAM tap is never made smaller, since the tap's latency was
+set against it. In release 1.1's first build (r13) a median target and
+free growth made 1,093 of the 2,303 leaf buffers ``buf_16`` and 537 of them
+delay cells.
+
+Every clock net, the trunk included, is routed like a signal net on
+Metal2 to Metal5 at the layers' own width and spacing. A rule of double
+width and spacing on the nets of the root, the centers and the branches
+was tried in r13 and dropped: the router's second repair round read back
+the first round's rule-routed trunk wires as broken (``DRT-0206``, see
+``runs/r14_release_1.1.rst``), and the tree and global-route stages, which
+estimate every wire at the layer's own width, read ``clk`` 0.35 ns slower
+than its extraction. The tree stage estimates the clock wires as Metal4;
+the global route stage reads them from their guides.
+
+The tree stage balances on estimated wires. The repair stage after
+routing balances again on the extracted ones (``flow/clock_repair.tcl``),
+once the SRAM taps, the repairs and the routed loads are in place: a gate
+buffer whose registers' mean lies more than 0.1 ns from the mean of
+``clk`` takes one size step, and a leaf buffer whose latest register lies
+more than 0.2 ns after that mean, or whose earliest lies more than 0.2 ns
+before it, takes one, in up to three rounds, each slew held under 0.15 ns.
 
 The expected latency of each level at the slow corner is given below, from
 the cells' Liberty at their loads and the placed wires of trial t6.
@@ -663,8 +684,9 @@ leaf buffer           up to eight registers within 120 um             0.20
 total                                                                 1.8 to 1.9
 ====================  ==============================================  ===========
 
-Routed wires add about 0.2 ns to this (trial t2 read 2.015 ns on the
-global route against 1.796 ns at placement). The SRAM clock pins are tapped
+The tree stage's estimate of r14, 1.856 ns, came out at 1.770 ns once
+routed and extracted, and the global route's 1.750 ns lay within 0.013 ns
+of the extraction. The SRAM clock pins are tapped
 from the branches and twigs by a ``buf_8`` beside each macro, aimed 0.4 ns
 ahead of the registers' mean, which gives the SRAM read path, whose
 clock-to-output is 6.4 to 6.6 ns at the slow corner, the time to reach its
@@ -673,12 +695,21 @@ capture register beside the macro.
 ``axil_clk`` has the same seven levels over its 110 registers beside the
 west pins, which makes it about 0.9 ns shorter than ``clk``. It is brought
 to the mean of ``clk`` by a chain of ``buf_4`` at its port, about 0.13 ns
-each, aimed 0.16 ns after the mean of ``clk`` at the clock tree stage,
-because the routed wires lengthen the long nets of ``clk`` and not those of
-``axil_clk`` (t6: 0.224 ns against 0.061 ns). Matched means keep the
-crossings between the clocks free of hold buffers. Port budgets count from
-the mean register arrival, so the constraints are read again once the tree
-is built.
+each. The tree stage sets the chain against the estimated mean of
+``clk``; the repair stage after routing sets it again from the extracted
+wires, taking buffers out or adding them until the two means lie within
+0.07 ns (0.15 ns is the release goal). Matched means keep the crossings
+between the clocks free of hold buffers. Port budgets count from the mean
+register arrival, so the constraints are read again once the tree is
+built.
+
+A clock gate latches its enable on the clock at its own ``CLK`` pin, two
+cells (its gate buffer and a leaf buffer) and its own delay ahead of its
+registers, about 0.6 ns at the slow corner. The enable path from a
+register to a gate's ``GATE`` pin therefore has the clock period less
+that lead and less the gate's setup time. No exception is set on these
+paths: they are timed and repaired like any register path, with that
+budget, and the run record lists their worst slack after repair.
 
 5.5 Drivers and loads
 ---------------------

@@ -329,6 +329,14 @@ Command                                             Run
                                                     W1 priority swapped, read port 0 registered
 ==================================================  ==================================================
 
+``tests/measurement_targets_selftest.sh`` runs ``make clock-latency`` and
+``make scan-enable`` on an empty build folder and passes only when each
+fails within a minute, names the missing final database and leaves no
+stage folder behind. ``make ci`` runs it. It was seen to fail on a copy of
+the project whose ``clock-latency`` rule still named the final database as
+a prerequisite: that target started synthesis, ran past the minute and
+left ``setup/`` and ``synth/`` behind.
+
 ``make check-context`` runs the context bench after its self-test. ``make
 ci`` and ``make signoff`` run it, and ``make signoff`` also runs the
 floorplan check (pin order, outline, keep-outs, chains) on the final

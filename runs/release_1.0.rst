@@ -61,3 +61,18 @@ What the release leaves to the chip is listed in the README's status and in
 ``doc/integration.rst``: the density rules after the chip's fill, the
 margin that the Liberty models give at the inputs, the untimed capture
 cycle of scan and the balancing of the block's clock latency.
+
+4 Rebuild
+=========
+
+Release 1.0 is commit ``701e454``, which adds only the README, this
+record and the run record to the commit of its release run, ``30cbd60``. A tag ``v1.0``
+is set on it where tags are kept, but nothing relies on one: a fresh clone
+may hold no tags. The release is rebuilt from an empty build folder by
+
+.. code-block:: text
+
+   git clone REPOSITORY chevrotain-1.0
+   cd chevrotain-1.0
+   git checkout 701e454
+   make signoff

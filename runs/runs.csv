@@ -40,3 +40,8 @@ r13,clock tree,frozen 2368.80 x 1769.04,-0.166,-0.243,0.100,,,,2457557,59,r13_re
 r13,global route,frozen 2368.80 x 1769.04,-0.031,-0.050,0.100,0,,,2470675,59,r13_release_1.1.rst
 r13,routed extracted,frozen 2368.80 x 1769.04,-0.098,-0.192,0.068,,0,,,,r13_release_1.1.rst
 r13,repair,frozen 2368.80 x 1769.04,,,,,,,,,r13_release_1.1.rst
+r14,placement,frozen 2368.80 x 1769.04,-0.591,-11.205,-0.647,,,,,,r14_release_1.1.rst
+r14,clock tree,frozen 2368.80 x 1769.04,-0.006,-0.007,0.100,,,,2414171,58,r14_release_1.1.rst
+r14,global route,frozen 2368.80 x 1769.04,-0.004,-0.004,0.089,0,,,2423831,58,r14_release_1.1.rst
+r14,routed extracted,frozen 2368.80 x 1769.04,-0.102,-0.368,0.021,,0,,,,r14_release_1.1.rst
+r14,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,93483,1445440,57.9,r14_release_1.1.rst
