@@ -666,7 +666,9 @@ once the SRAM taps, the repairs and the routed loads are in place: a gate
 buffer whose registers' mean lies more than 0.1 ns from the mean of
 ``clk`` takes one size step, and a leaf buffer whose latest register lies
 more than 0.2 ns after that mean, or whose earliest lies more than 0.2 ns
-before it, takes one, in up to three rounds, each slew held under 0.15 ns.
+before it, takes one, as long as its other end stays 0.05 ns inside that
+window, in up to three rounds, each slew held under 0.15 ns when a cell is
+made smaller.
 
 The expected latency of each level at the slow corner is given below, from
 the cells' Liberty at their loads and the placed wires of trial t6.

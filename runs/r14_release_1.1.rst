@@ -142,7 +142,8 @@ the Metal3 tracks used (r13: 55.4% and 53.5%). Detailed routing took 23
 minutes against 34 in r13 and ended with no violation, as did both repair
 rounds (``drc.rpt``, ``route_drc.rpt`` and ``eco_drc.rpt`` are empty) and
 their antenna checks. The repair rounds routed 393 and 60 nets again. The
-final database holds 93,490 cells without filler, 58% of the core.
+final database holds 93,483 placed cells without filler (sign-off
+``placed_cells``), at 57.9% of the core.
 
 4 Clock estimates, stage by stage
 =================================
@@ -223,7 +224,8 @@ below, in ns.
 The leaf buffers are now ``buf_2`` and ``buf_4`` for the most part, with
 581 delay cells on the early groups and 117 ``buf_8`` on the late ones,
 where r13 had 1,093 ``buf_16`` and 537 delay cells among its 2,303 leaves.
-No leaf is ``buf_16``. ``axil_clk`` reads 1.803 ns (1.757 to 1.831 ns)
+No leaf is ``buf_16``. Sign-off reads 8.08 mW of clock power on this
+database against r11's 15.69 mW (section 9). ``axil_clk`` reads 1.803 ns (1.757 to 1.831 ns)
 through its root, a chain of seven ``buf_4`` (0.881 ns), its three trunk
 levels, four gates and a stand-in, five gate buffers and 16 leaves. One
 ``eco_clock`` buffer of the repair stage serves four registers whose leaf
@@ -343,7 +345,7 @@ west edge, 0.12% of the supply, where r11 read 0.083% at its worst.
 ===================================
 
 ================================  ======================  ======================
-Figure                            r11 (1.0)               r14 (1.1)
+Figure                            r11 (1.0, 30cbd60)      r14 (1.1, 141b1ef)
 ================================  ======================  ======================
 setup slack, slow                 +0.029 ns               +0.142 ns
 hold slack, worst corner          +0.039 ns               +0.063 ns
