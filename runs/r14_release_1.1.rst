@@ -387,3 +387,21 @@ optimism that of ``make views-check`` on r11 (``runs/r13_release_1.1.rst``).
 - Carried from release 1.0: DRC runs without the density rules, the SRAMs
   are black boxes to DRC and LVS, the capture cycle of scan is not timed,
   and five mutants survive the sign-off draw.
+
+12 Release
+==========
+
+Release 1.1 is commit ``eb55a7c``: the flow, checks and views signed off at
+141b1ef, with this record and the documents. A tag ``v1.1`` is set on it
+where tags are kept, but nothing relies on one. The release is rebuilt
+from an empty build folder by
+
+.. code-block:: text
+
+   git clone REPOSITORY chevrotain-1.1
+   cd chevrotain-1.1
+   git checkout eb55a7c
+   make signoff SIGNOFF_FLAGS=--record
+
+``.ci/run`` passed on a clean clone of f927a45 (same flow and checks) with
+an empty HOME in 13 min 43 s.
