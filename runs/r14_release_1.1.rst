@@ -307,7 +307,7 @@ self-test, ``make scan-enable``) and then the sign-off command, which read:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      6 of 6 items passed
    PASS  design, bench, placement, structure, size, antenna, grid, crossings,
