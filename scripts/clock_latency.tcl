@@ -16,6 +16,27 @@ proc fail {message} {
 }
 
 # =============================================================================
+# Release goals
+# =============================================================================
+
+# The clk register mean and spread, and the distance of the axil_clk
+# register mean from clk's, all in ns. A bound that is no plain positive
+# number stops the check before the database is read.
+set bounds {}
+foreach {variable default} {
+  CLOCK_MEAN_MAX_NS   2.4
+  CLOCK_SPREAD_MAX_NS 0.5
+  CLOCK_OFFSET_MAX_NS 0.15
+} {
+  set value [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+  if {![regexp {^[0-9]*\.?[0-9]+$} $value] || $value <= 0} {
+    puts "FAIL $variable is not a positive number of ns: \"$value\""
+    exit 1
+  }
+  dict set bounds $variable $value
+}
+
+# =============================================================================
 # Views
 # =============================================================================
 
@@ -320,6 +341,7 @@ proc report_stages {title sinks cells} {
 }
 
 puts "clock latency at the slow corner in ns, $database"
+set register_figures {}
 foreach clock_object [all_clocks] {
   set clock [sta::get_name $clock_object]
   puts ""
@@ -359,6 +381,9 @@ foreach clock_object [all_clocks] {
     fail "$clock reaches no register, clock gate or SRAM clock pin"
     continue
   }
+  if {[llength $registers]} {
+    dict set register_figures $clock [statistics [lmap sink $registers {lindex $sink 2}]]
+  }
   puts [format "  %-22s %6s %8s %8s %8s %8s" sinks count mean min max spread]
   report_summary registers $registers
   report_summary "  without a gate" $ungated
@@ -385,6 +410,38 @@ foreach clock_object [all_clocks] {
   report_stages registers $registers $cells
   report_stages "clock gates" $gates $cells
   report_stages "SRAM clock pins" $macros $cells
+}
+
+# =============================================================================
+# Goals against the figures
+# =============================================================================
+
+proc judge {title figure bound {form %.3f}} {
+  set text [format "%-24s %7s ns, bound %.3f ns" $title [format $form $figure] $bound]
+  if {abs($figure) > $bound} {
+    fail $text
+  } else {
+    puts "PASS $text"
+  }
+}
+
+puts ""
+puts "============================================================================="
+puts "release goals"
+puts "============================================================================="
+if {[dict exists $register_figures clk]} {
+  lassign [dict get $register_figures clk] clk_mean clk_low clk_high
+  judge "clk register mean" $clk_mean [dict get $bounds CLOCK_MEAN_MAX_NS]
+  judge "clk register spread" [expr {$clk_high - $clk_low}] [dict get $bounds CLOCK_SPREAD_MAX_NS]
+} else {
+  fail "clk register mean not measured"
+  fail "clk register spread not measured"
+}
+if {[dict exists $register_figures clk] && [dict exists $register_figures axil_clk]} {
+  set axil_mean [lindex [dict get $register_figures axil_clk] 0]
+  judge "axil_clk mean after clk" [expr {$axil_mean - $clk_mean}] [dict get $bounds CLOCK_OFFSET_MAX_NS] %+.3f
+} else {
+  fail "axil_clk mean after clk not measured"
 }
 
 if {$failures} {

@@ -15,7 +15,11 @@ for file in "$database" "$parasitics"; do
   fi
 done
 
-# A clock declared without its port must fail the report.
+# The bad input is set against the release goals, the report's defaults.
+unset CLOCK_MEAN_MAX_NS CLOCK_SPREAD_MAX_NS CLOCK_OFFSET_MAX_NS
+
+# A clock declared without its port must fail the report, and the offset
+# between the clocks, which then has no figure, must fail too.
 LATENCY_DB=$database LATENCY_SPEF=$parasitics LATENCY_SDC=tests/cases/clock_latency_virtual.sdc \
   openroad -no_init -no_splash -exit -threads 4 scripts/clock_latency.tcl > "$log" 2>&1
 status=$?
@@ -27,7 +31,11 @@ if ! grep -q "^FAIL axil_clk has no source port" "$log"; then
   echo "clock_latency_selftest: the report failed for another reason, see $log"
   exit 1
 fi
-if [ "$(grep -c "^FAIL" "$log")" -ne 1 ] || ! grep -q "^  registers  *[1-9]" "$log"; then
+if ! grep -q "^FAIL axil_clk mean after clk not measured" "$log"; then
+  echo "clock_latency_selftest: the offset between the clocks passed without a figure, see $log"
+  exit 1
+fi
+if [ "$(grep -c "^FAIL" "$log")" -ne 2 ] || ! grep -q "^  registers  *[1-9]" "$log"; then
   echo "clock_latency_selftest: clk was not reported in full, see $log"
   exit 1
 fi
