@@ -282,6 +282,22 @@ clock-latency:
 	LATENCY_DB=$(BUILD)/final/final.odb LATENCY_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/clock_latency.log scripts/clock_latency.tcl
 
+# Clock release goals of a routed database, after the self-tests of the
+# report and of its bounds. The bounds are CLOCK_MEAN_MAX_NS,
+# CLOCK_SPREAD_MAX_NS and CLOCK_OFFSET_MAX_NS, and the logs go to CHECK_LOGS.
+CHECK_DB   ?= $(BUILD)/final/final.odb
+CHECK_SPEF ?= $(BUILD)/final/$(DESIGN).slow.spef
+CHECK_LOGS ?= $(patsubst %/,%,$(dir $(CHECK_DB)))
+.PHONY: check-clocks
+check-clocks:
+	@$(call measured_files,$(CHECK_DB),$(CHECK_SPEF),check-clocks)
+	@mkdir -p $(CHECK_LOGS)
+	LATENCY_DB=$(CHECK_DB) LATENCY_SPEF=$(CHECK_SPEF) LATENCY_LOG=$(CHECK_LOGS)/clock_latency_selftest.log \
+	  tests/clock_latency_selftest.sh
+	LATENCY_DB=$(CHECK_DB) LATENCY_SPEF=$(CHECK_SPEF) LATENCY_LOGS=$(CHECK_LOGS) tests/clock_bounds_selftest.sh
+	LATENCY_DB=$(CHECK_DB) LATENCY_SPEF=$(CHECK_SPEF) \
+	  openroad -no_init -no_splash -exit -threads 4 -log $(CHECK_LOGS)/check_clocks.log scripts/clock_latency.tcl
+
 # Scan enable settle time on the final database, after its self-test. The
 # tester holds scan_en for SCAN_ENABLE_HOLD_NS before a capture edge.
 SCAN_ENABLE_HOLD_NS ?= 10
