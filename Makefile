@@ -298,6 +298,15 @@ check-clocks:
 	LATENCY_DB=$(CHECK_DB) LATENCY_SPEF=$(CHECK_SPEF) \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(CHECK_LOGS)/check_clocks.log scripts/clock_latency.tcl
 
+# Clock pin slew and derate of the final database by clock cell, after its
+# self-test
+.PHONY: clock-cell-slew
+clock-cell-slew:
+	@$(call measured_files,$(BUILD)/final/final.odb,$(BUILD)/final/$(DESIGN).slow.spef,clock-cell-slew)
+	CLOCK_SLEW_DB=$(BUILD)/final/final.odb tests/clock_cell_slew_selftest.sh
+	CLOCK_SLEW_DB=$(BUILD)/final/final.odb CLOCK_SLEW_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
+	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/clock_cell_slew.log scripts/clock_cell_slew.tcl
+
 # Scan enable settle time on the final database, after its self-test. The
 # tester holds scan_en for SCAN_ENABLE_HOLD_NS before a capture edge.
 SCAN_ENABLE_HOLD_NS ?= 10

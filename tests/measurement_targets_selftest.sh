@@ -2,17 +2,17 @@
 # =============================================================================
 # measurement_targets_selftest.sh : measurements never start a stage
 # =============================================================================
-# make clock-latency, make scan-enable and make check-clocks read the final
-# database that they are given. With a build folder that holds none, each
-# must fail within a minute with a message that names the missing database,
-# and leave no stage folder behind.
+# make clock-latency, make scan-enable, make check-clocks and make
+# clock-cell-slew read the final database that they are given. With a build
+# folder that holds none, each must fail within a minute with a message that
+# names the missing database, and leave no stage folder behind.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 empty=$(mktemp -d)
 trap 'rm -rf "$empty"' EXIT
 failures=0
-for target in clock-latency scan-enable check-clocks; do
+for target in clock-latency scan-enable check-clocks clock-cell-slew; do
     before=$failures
     # A target that starts a stage would run for an hour: it is stopped
     # after a minute, with everything that it started.
