@@ -713,6 +713,45 @@ that lead and less the gate's setup time. No exception is set on these
 paths: they are timed and repaired like any register path, with that
 budget, and the run record lists their worst slack after repair.
 
+The balance leaves 592 delay cells (``sg13g2_dlygate4sd1_1``) and 201
+``sg13g2_buf_1`` in the ``clk`` tree of run r14. Of the delay cells, 581
+are leaf buffers with one to four registers each (1.9 on average) and 11
+are gate buffers.
+The ``sg13g2_buf_1`` are 129 leaf buffers, 54 stand-ins, 17 gate buffers
+and one twig. The slew at the pins that these cells drive is listed below,
+as ``make clock-cell-slew`` measured it on the final database of r14 with
+its extracted wires at the slow corner. Sign-off holds the register clock
+pins to 150 ps at the typical corner, which the repair after routing takes
+as 0.17 ns at the slow corner. The clock pins of the clock gates and the
+inputs of the tree cells are held to the design's 1.0 ns, the limit that
+the timer applies there, and every input of the standard-cell Liberty
+allows 2.507 ns.
+
+========================  =====  =====================  =====  =========  ==========  ==========
+Cell                      Cells  Pins driven            Count  Mean (ns)  Worst (ns)  Limit (ns)
+========================  =====  =====================  =====  =========  ==========  ==========
+``sg13g2_dlygate4sd1_1``  592    register clock pins    1,109  0.096      0.155       0.17
+\                                tree cell inputs       19     0.093      0.130       1.0
+``sg13g2_buf_1``          201    register clock pins    289    0.116      0.168       0.17
+\                                clock gates            2      0.106      0.106       1.0
+\                                tree cell inputs       82     0.068      0.137       1.0
+========================  =====  =====================  =====  =========  ==========  ==========
+
+Every one of these pins is inside its limit. The worst ``sg13g2_buf_1``
+leaf, at 0.168 ns, lies just under the repair's threshold, and it is about
+0.12 ns at the typical corner. The one ``sg13g2_buf_1`` of ``axil_clk``
+drives a gate buffer at 0.037 ns. The timer also applies the design's
+1.0 ns to the register clock pins, and it does not apply the 0.5 ns that
+the constraints set for clock paths.
+
+On-chip variation is taken as one derate in both modes, 0.95 early and 1.05
+late on every cell and net delay, on clock and data paths alike, with the
+common part of the launch and capture clock paths removed. The delay cells
+get exactly this derate and no larger one. Every clock cell, the delay
+cells included, shows a ratio of late to early delay of 1.105, so a delay
+cell of 0.256 ns moves a path's clock arrival by 0.013 ns each way, against
+0.008 ns for an ``sg13g2_buf_1`` of 0.158 ns.
+
 5.5 Drivers and loads
 ---------------------
 
