@@ -147,6 +147,23 @@ R-13    the trunk's estimate disagreed with its     medium    trunk routed at th
         the stages' estimates side by side                    and ``axil_clk`` (``flow_report_clock_means``)  ``runs/r14_release_1.1.rst``
 ======  ==========================================  ========  ==============================================  ==========================
 
+The findings of the review of release 1.1 are listed in the table below.
+
+======  ==========================================  ========  ==============================================  ==========================
+ID      Failing case                                Severity  Fix                                             Covered by
+======  ==========================================  ========  ==============================================  ==========================
+R-15    a tree past its goals would pass: ``make    medium    ``make check-clocks`` runs the latency report   ``make check-clocks`` on
+        clock-latency`` prints the ``clk`` mean               on a given database after its self-tests, and   r14, whose self-test fails
+        and spread and the ``axil_clk`` offset                the report fails when the ``clk`` mean passes   late clocks, a slow leaf,
+        but fails on no miss, while the repair's              2.4 ns, its spread 0.5 ns or the ``axil_clk``   a late ``axil_clk``
+        spread estimate of 0.392 ns came out at               offset 0.15 ns, or when a figure or bound       and an unparsed bound
+        0.461 ns once routed (r14)                            cannot be read
+R-16    592 delay cells and 201 ``sg13g2_buf_1``    low       none needed, since every pin they drive is      ``make clock-cell-slew``
+        drive the ``clk`` tree of r14, and no                 inside its limit (worst 0.168 ns at a           on r14, specification,
+        figure showed the slew at their loads or              register clock pin against 0.17 ns) and they    section 5.4
+        the derate that they take                             take the same 5% derate as every cell
+======  ==========================================  ========  ==============================================  ==========================
+
 2 Budgets rechecked
 ===================
 
