@@ -56,4 +56,4 @@ expect_only slow_leaf "clk register spread " 2 \
 expect_only axil_late "axil_clk mean after clk " 2 \
   LATENCY_SDC=tests/cases/clock_bounds_axil_late.sdc
 
-echo "clock_bounds_selftest: the check rejects an unparsed bound, a late clk, a slow leaf and a late axil_clk"
+echo "clock_bounds_selftest: the check rejects an unparsed bound, late clocks, a slow leaf and a late axil_clk"
