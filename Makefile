@@ -110,21 +110,22 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# The layer technology names its LEFs relative to the DEF's folder.
-$(BUILD)/final/klayout.lyt: $(BUILD)/final/final.odb
+# The layer technology names its LEFs relative to the DEF's folder. Both
+# rules serve the base's final stage and that of change 1.
+%/final/klayout.lyt: %/final/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM)/sg13g2.lyt --output $@ \
 	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef) \
-	  --reference-dir $(BUILD)/final --map-files $(PLATFORM)/sg13g2.map
+	  --reference-dir $*/final --map-files $(PLATFORM)/sg13g2.map
 
 # The SRAM libraries hold empty bit-cell placeholders, which may stay empty.
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/klayout.lyt
+%/final/$(DESIGN).gds: %/final/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$*/final/$(DESIGN).def \
 	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/stream.log 2>&1
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/final/stream.log 2>&1
 
 # Layout picture of a stage, for the run records
 $(BUILD)/%.png: $(BUILD)/%.odb
@@ -147,10 +148,19 @@ SMALL_VIEWS   := $(VIEWS)/$(DESIGN).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEWS)/$
 LARGE_VIEWS   := $(addprefix $(VIEWS)/$(DESIGN),.gds .v .slow.spef .fast.spef)
 ARRIVALS      := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/arrival.$(mode).$(corner).txt))
 
-.PHONY: views views-commit views-check views-selftest
+.PHONY: views view-files base-views views-commit views-check views-selftest
 .SECONDARY: $(ARRIVALS)
 
-views: $(SMALL_VIEWS) $(VIEWS)/SHA256SUMS $(VIEWS)/ports.rpt
+# The hand-off views are those of change 1's final database. view-files
+# builds the views of the final stage in $(BUILD), and base-views those of
+# the base design.
+views: eco1-gds
+	$(ECO1_MAKE) view-files
+
+base-views: gds
+	$(MAKE) view-files
+
+view-files: $(SMALL_VIEWS) $(VIEWS)/SHA256SUMS $(VIEWS)/ports.rpt
 
 $(VIEWS)/final.sha256: FORCE
 	@mkdir -p $(@D)
@@ -228,15 +238,95 @@ $(VIEWS)/ports.rpt: $(VIEWS)/inputs/ports.sha256
 # The views that are committed, in views/
 views-commit: views
 	@mkdir -p views
-	cp $(SMALL_VIEWS) views/
+	cp $(subst $(VIEWS)/,$(ECO1)/views/,$(SMALL_VIEWS)) views/
 
 # Port slacks of the Liberty models against the flat timing of the block
-views-check: $(LIBERTY_VIEWS) $(SDC_VIEWS)
-	scripts/views_timing/run.sh $(BUILD)
+views-check: views
+	scripts/views_timing/run.sh $(ECO1)
 
 views-selftest: views
-	scripts/views_ports/run.sh --selftest $(BUILD)
-	scripts/views_timing/run.sh --selftest $(BUILD)
+	scripts/views_ports/run.sh --selftest $(ECO1)
+	scripts/views_timing/run.sh --selftest $(ECO1)
+
+# =============================================================================
+# Change 1
+# =============================================================================
+
+# Change 1 refuses waveform writes while the table is in use and stops the
+# error counters at 0xFFFF. The base design of release 1.1 is left as it
+# is: the patches in eco/eco1 are applied to a copy of its sources, the copy
+# is synthesized with the base's script, and the cones of the registers
+# whose next state changed are placed and routed into a copy of the base's
+# final database (specification, section 6).
+ECO1         := $(BUILD)/eco1
+ECO1_PATCHES := $(addprefix eco/eco1/,specification.patch rtl.patch model.patch bench.patch)
+ECO1_SOURCES := rtl flow constraints doc model tb tests design.json
+ECO1_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO1)
+
+.PHONY: eco1 eco1-gds eco1-checks
+eco1:     $(ECO1)/final/final.odb
+eco1-gds: $(ECO1)/final/$(DESIGN).gds
+
+eco1/tree_inputs := $(ECO1_PATCHES) $(sort $(shell find $(ECO1_SOURCES) -type f -not -name '*.pyc'))
+
+$(ECO1)/source/design.json: $(ECO1)/tree/inputs.sha256
+	rm -rf $(ECO1)/source.new
+	mkdir -p $(ECO1)/source.new
+	cp -r $(ECO1_SOURCES) $(ECO1)/source.new/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1)/source.new < $$patch; done
+	rm -rf $(ECO1)/source
+	mv $(ECO1)/source.new $(ECO1)/source
+
+# The sign-off reads the patched sources from the project's root.
+$(ECO1)/design.json: $(ECO1)/source/design.json
+	python3 eco/design_json.py $< $(ECO1)/source > $@
+
+# Synthesis runs again only when the patched files that it reads change.
+ECO1_SYNTH_FILES := rtl/*.sv flow/synth.tcl flow/settings.tcl flow/chevrotain_clock_gate.v
+$(ECO1)/synth/inputs.sha256: $(ECO1)/source/design.json
+	@mkdir -p $(@D)
+	@cd $(ECO1)/source && sha256sum $(ECO1_SYNTH_FILES) > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1/synth inputs changed"; fi
+
+$(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha256 | setup
+	cd $(ECO1)/source && BUILD=$(abspath $(ECO1)) yosys -q -l $(abspath $(ECO1))/synth/synth.log -c flow/synth.tcl
+	@grep -E "cells|Chip area" $(ECO1)/synth/stat_no_buffers.rpt | head -4
+
+# The patch stage starts from a copy of the base's final database.
+eco1/patch_inputs := $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(BUILD)/final/final.odb \
+                     $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef flow/eco1_diff.py flow/eco1_patch.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
+$(ECO1)/patch/patch.odb: $(ECO1)/patch/inputs.sha256
+	mkdir -p $(ECO1)/base
+	cp $(BUILD)/final/final.odb $(ECO1)/base/base.odb
+	cp $(BUILD)/final/$(DESIGN).slow.spef $(ECO1)/base/base.slow.spef
+	cp $(BUILD)/final/$(DESIGN).fast.spef $(ECO1)/base/base.fast.spef
+	python3 flow/eco1_diff.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --base $(BUILD)/synth/$(DESIGN).v --patched $(ECO1)/synth/$(DESIGN).v --layout $(BUILD)/final/$(DESIGN).v \
+	  --out $(ECO1)/patch/cones.tcl --report $(ECO1)/patch/cones.rpt --work $(ECO1)/patch
+	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/patch/patch.log flow/eco1_patch.tcl
+
+eco1/final_inputs := $(ECO1)/patch/patch.odb flow/eco1_final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+$(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha256
+	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/final/final.log flow/eco1_final.tcl
+
+# The bench cases of change 1, from its patched model
+.PHONY: eco1-cases
+eco1-cases: $(ECO1)/source/design.json
+	cd $(ECO1)/source && python3 model/generate_cases.py
+	rm -rf tests/cases/eco1/*/
+	cp -r $(ECO1)/source/tests/cases/eco1/*/ tests/cases/eco1/
+
+# Unit bench of the counters of change 1 on the patched RTL, after its
+# self-test on the base's RTL, where the counters wrap
+.PHONY: check-eco1-counters
+check-eco1-counters: $(ECO1)/source/design.json
+	cd $(ECO1)/source && bash tests/counters/run.sh --selftest --rtl $(CURDIR)/rtl $(abspath $(ECO1))/counters_selftest
+	cd $(ECO1)/source && bash tests/counters/run.sh $(abspath $(ECO1))/counters
+
+# The chains keep the order of the base's placement.
+$(ECO1)/place/scan_chains.rpt: $(BUILD)/place/place.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/place/scan_chains.rpt $@
 
 # =============================================================================
 # Checks
@@ -329,25 +419,43 @@ check-context:
 	tests/context/run.sh --selftest $(BUILD)/context
 	tests/context/run.sh $(BUILD)/context
 
-# The sign-off command, then the project's own checks of what it leaves out.
-# The project's checks run first, and every one of them runs even when an
-# earlier one fails; the target then fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from a clean run. The views are built first, since the
-# sign-off compares the committed views with them.
+# The sign-off command on the base design and on change 1, and the project's
+# own checks of what it leaves out, on both final databases. The two
+# sign-off runs go side by side while the own checks run, and every check
+# runs even when an earlier one fails; the target then fails. The views are
+# built first, since the sign-off of change 1 compares the committed views
+# with them. SIGNOFF_FLAGS=--record renews runs/signoff.csv from a clean run.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+SIGNOFF_OUT   := $(BUILD)/signoff
+signoff: gds views $(ECO1)/design.json $(ECO1)/place/scan_chains.rpt
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN)_eco1 $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT)/$(DESIGN)_eco1.log 2>&1 & change=$$!; \
 	tests/check_floorplan_selftest.sh || status=1; \
-	CHECK_DB=$(BUILD)/final/final.odb $(OPENROAD) -log $(BUILD)/final/check_floorplan.log \
-	  scripts/check_floorplan.tcl || status=1; \
+	for folder in $(BUILD) $(ECO1); do \
+	  CHECK_DB=$$folder/final/final.odb $(OPENROAD) -log $$folder/final/check_floorplan.log \
+	    scripts/check_floorplan.tcl || status=1; \
+	done; \
 	scripts/four_state/run.sh --selftest || status=1; \
 	scripts/four_state/run.sh || status=1; \
+	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_OUT=$(ECO1)/four_state scripts/four_state/run.sh || status=1; \
 	$(MAKE) check-context || status=1; \
 	$(MAKE) check-mer-power || status=1; \
+	$(MAKE) check-eco1-counters || status=1; \
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
+	scripts/scan_shift/run.sh $(ECO1) final || status=1; \
 	$(MAKE) scan-enable || status=1; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO1_MAKE) scan-enable || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-clocks CHECK_DB=$(ECO1)/final/final.odb CHECK_SPEF=$(ECO1)/final/$(DESIGN).slow.spef || status=1; \
+	wait $$base || status=1; \
+	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; \
+	wait $$change || status=1; \
+	tail -3 $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
 	exit $$status
 
 clean:

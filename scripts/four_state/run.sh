@@ -11,7 +11,10 @@ mode=check
 if [ "${1:-}" = "--selftest" ]; then
   mode=selftest
 fi
-out=build/four_state
+# A patched design is simulated from its own design.json, which names its
+# files from the root.
+design=${FOUR_STATE_DESIGN:-design.json}
+out=${FOUR_STATE_OUT:-build/four_state}
 outputs=9
 accesses=6
 
@@ -38,9 +41,10 @@ for model in $models; do
   [ -f "$model" ] || fail "no SRAM model $model"
 done
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "no file list in design.json"
-[ -n "$files" ] || fail "empty file list in design.json"
+[ -f "$design" ] || fail "no $design"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "no file list in $design"
+[ -n "$files" ] || fail "empty file list in $design"
 for file in $files; do
   [ -f "$file" ] || fail "no RTL file $file"
 done
