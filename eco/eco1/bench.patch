@@ -233,22 +233,24 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
  
  Each run ends with the line ``BENCH PASS``, or with ``BENCH FAIL`` and the
  count of errors. Every error is printed with its simulation time and ``clk``
-@@ -119,8 +121,12 @@
+@@ -119,8 +121,14 @@
  ``+test=limits_plan``                           late entry skipped and counted, equal start         DR-08, DR-09, DR-12
                                                  times, frame wrap by ``FRAME_LENGTH``,
                                                  ``frame_time`` through 2**32, refused waveforms
 -``+test=limits_context``                        17 bursts due at once, the 17th counted in          context file rule
 -                                                ``CONTEXT_FULL``
 +``+test=limits_context+limits_waveform``        17 bursts due at once, the 17th counted in          context file rule,
-+                                                ``CONTEXT_FULL``. Then waveform writes refused      waveform table rule
-+                                                while run is 1 and while a burst is in flight
-+                                                after run falls, ``STATUS`` bit 2 while bursts
-+                                                are in flight and when idle, and a write taken
-+                                                in the first cycle after bit 2 falls (3.1)
++                                                ``CONTEXT_FULL``, and ``STATUS`` bit 2 while        waveform table rule
++                                                context entry 15 alone is in flight. Then
++                                                waveform writes refused while run is 1 and
++                                                while a burst is in flight after run falls,
++                                                ``STATUS`` bit 2 while bursts are in flight
++                                                and when idle, and a write taken in the first
++                                                cycle after bit 2 falls (3.1)
  ``+test=limits_overrun``                        a ring overwritten before the MER unit reads it,    DR-09, DR-14
                                                  overrun flag
  ``+test=limits_longest``                        four 640-symbol bursts closing together while       longest burst limit
-@@ -139,6 +145,63 @@
+@@ -139,6 +147,109 @@
  DR-10 and DR-11 are covered by the placement and floorplan runs, not by the
  bench.
  
@@ -284,6 +286,52 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
 +the stop must not report, their records must read 0, and ``BURSTS_DONE``
 +must read 2.
 +
++The case ``limits_context`` checks ``STATUS`` bit 2 on the last context
++entry alone. Entries are allocated lowest free first, so entry 15 takes the
++16th of the 17 bursts due at cycle 300. Its waveform is 640 symbols long and
++its carrier, carrier 3, runs at half rate (7.5 Msym/s), so by the schedule
++estimate the other fifteen entries are free from cycle 5,855 and entry 15
++stays in flight until cycle 11,045. The generator allocates the entries as
++the specification does and fails unless entry 15 is the only entry in flight
++during each access before the poll, with 300 cycles of margin at each end of
++that window. The accesses are listed below.
++
++======  ================================================  ==========================================
++Cycle   Access                                            Expected
++======  ================================================  ==========================================
++8,000   read ``STATUS``                                   0x5, run and entry 15 in flight
++8,000   write 0 to ``CONTROL``, read ``CONTROL``          OKAY, 0
++8,000   read ``STATUS``                                   0x4, entry 15 alone in flight
++8,000   legal write to ``WAVEFORM[1]``, the entry of      SLVERR, entry unchanged
++        entry 15's burst, then read it
++8,000   read ``STATUS`` back to back until bit 2 is 0     OKAY on every read
++8,000   the same write at the next ``axil_clk`` edge      OKAY, the new entry reads back
++8,000   read ``STATUS``                                   0x0
++======  ================================================  ==========================================
++
++These checks answer the mutant of the sign-off draw in which bit 2 ignores
++entry 15 (``u_context.entry_free[15]`` stuck at 1 in ``~&entry_free``),
++which the other cases let through. With it both ``STATUS`` reads lack bit 2,
++the write is taken, and entry 15's burst then ends with the new length, so
++its report and record differ as well. Entry 15's burst finds the unique word
++of the carrier's 128-symbol burst and only noise at its postamble, so it
++reports a slip.
++
++The sign-off of change 1 gives the figures below for coverage and mutants.
++
++=====================  ============================  ==========
++Measure                Result                        Bar
++=====================  ============================  ==========
++Lines                  99.2 % (2,396 of 2,416)       90 %
++Branches               98.4 % (1,048 of 1,065)       90 %
++Mutants, all           26 of 30 caught               26
++Mutants, control       19 of 20 caught               14
++=====================  ============================  ==========
++
++The five survivors are those of section 10, in the power sums, the odd
++derotator, the log and plan macros and the correlator's divider. None of
++them lies in logic that the change touches.
++
 +The bench expectations that the change alters are listed below. With the
 +frozen bench, the runs of ``limits_plan``, ``reset_clk`` and ``reset_axil``
 +fail on the changed RTL for exactly these reasons.
@@ -312,7 +360,7 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
  4 Figures
  =========
  
-@@ -190,8 +253,10 @@
+@@ -190,8 +301,10 @@
  replay writes 0 to the run bit between the last two start times of the plan.
  Every burst that started before must still report and update its record,
  no later burst may report, ``BURSTS_DONE`` must count the earlier bursts and
@@ -325,7 +373,7 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
  
  The events are listed below.
  
-@@ -226,7 +291,8 @@
+@@ -226,7 +339,8 @@
  setup wrote keep their values, and the plan reads back with each spare entry
  holding its old value or the one written during the reset. The sample stream
  is never refused, and every report, record and counter of the case is
@@ -335,7 +383,7 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
  
  The events are listed below.
  
-@@ -327,6 +393,11 @@
+@@ -327,6 +441,11 @@
                                                      the same bench with two writes on one entry
  ``tests/context/run.sh --selftest [FOLDER]``        the bench on two broken copies of the file:
                                                      W1 priority swapped, read port 0 registered
@@ -347,7 +395,7 @@ diff -ruN a/tb/chevrotain_tb.sv b/tb/chevrotain_tb.sv
  ==================================================  ==================================================
  
  ``tests/measurement_targets_selftest.sh`` runs ``make clock-latency`` and
-@@ -560,3 +631,37 @@
+@@ -560,3 +679,37 @@
  ``make ci`` and ``make signoff`` run it. The sign-off mutant check judges
  its mutants by the top-level bench only, so it still counts mutant 2 as a
  survivor.
