@@ -292,20 +292,33 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha256 | setup
 	cd $(ECO1)/source && BUILD=$(abspath $(ECO1)) yosys -q -l $(abspath $(ECO1))/synth/synth.log -c flow/synth.tcl
 	@grep -E "cells|Chip area" $(ECO1)/synth/stat_no_buffers.rpt | head -4
 
-# The patch stage starts from a copy of the base's final database.
-eco1/patch_inputs := $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(BUILD)/final/final.odb \
-                     $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef flow/eco1_diff.py flow/eco1_patch.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
+# The patch stage starts from a copy of the base's final database and its
+# parasitics. The cells of its near-critical paths are listed first, so
+# that the cones leave their nets alone.
+BASE_FINAL        := $(addprefix $(BUILD)/final/,final.odb $(DESIGN).v $(DESIGN).slow.spef $(DESIGN).fast.spef)
+eco1/patch_inputs := $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(BASE_FINAL) \
+                     flow/eco1_slack.tcl flow/eco1_diff.py flow/eco1_patch.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
 $(ECO1)/patch/patch.odb: $(ECO1)/patch/inputs.sha256
 	mkdir -p $(ECO1)/base
 	cp $(BUILD)/final/final.odb $(ECO1)/base/base.odb
 	cp $(BUILD)/final/$(DESIGN).slow.spef $(ECO1)/base/base.slow.spef
 	cp $(BUILD)/final/$(DESIGN).fast.spef $(ECO1)/base/base.fast.spef
+	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/patch/slack.log flow/eco1_slack.tcl
 	python3 flow/eco1_diff.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --base $(BUILD)/synth/$(DESIGN).v --patched $(ECO1)/synth/$(DESIGN).v --layout $(BUILD)/final/$(DESIGN).v \
-	  --out $(ECO1)/patch/cones.tcl --report $(ECO1)/patch/cones.rpt --work $(ECO1)/patch
+	  --critical $(ECO1)/patch/critical.txt --out $(ECO1)/patch/cones.tcl --report $(ECO1)/patch/cones.rpt \
+	  --work $(ECO1)/patch
 	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/patch/patch.log flow/eco1_patch.tcl
 
-eco1/final_inputs := $(ECO1)/patch/patch.odb flow/eco1_final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+# The repair after routing sizes cells on the paths that the routed patch
+# left short of the margin, on its own extraction.
+eco1/repair_inputs := $(ECO1)/patch/patch.odb flow/eco1_extract.tcl flow/eco1_repair.tcl flow/budgets.tcl \
+                      flow/parasitics.tcl $(LIBRARY) $(SDC)
+$(ECO1)/repair/repair.odb: $(ECO1)/repair/inputs.sha256
+	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/repair/extract.log flow/eco1_extract.tcl
+	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/repair/repair.log flow/eco1_repair.tcl
+
+eco1/final_inputs := $(ECO1)/repair/repair.odb flow/eco1_final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 $(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha256
 	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/final/final.log flow/eco1_final.tcl
 
@@ -323,6 +336,11 @@ check-eco1-counters: $(ECO1)/source/design.json
 	cd $(ECO1)/source && bash tests/counters/run.sh --selftest --rtl $(CURDIR)/rtl $(abspath $(ECO1))/counters_selftest
 	cd $(ECO1)/source && bash tests/counters/run.sh $(abspath $(ECO1))/counters
 
+# Layout picture of change 1 with its added and resized cells marked
+$(ECO1)/final/eco1.png: $(ECO1)/final/final.odb
+	BUILD=$(ECO1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/eco1_image.tcl
+	convert $@ -resize 50% -colors 64 $@
+
 # The chains keep the order of the base's placement.
 $(ECO1)/place/scan_chains.rpt: $(BUILD)/place/place.odb
 	mkdir -p $(@D)
@@ -332,10 +350,15 @@ $(ECO1)/place/scan_chains.rpt: $(BUILD)/place/place.odb
 # Checks
 # =============================================================================
 
-# The landing checks: the bench with its coverage and mutants, then the flow
-# through placement with its own checks.
+# The landing checks: the bench with its coverage and mutants, on the base
+# and on the patched sources of change 1, then the flow through placement
+# with its own checks.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) $(ECO1)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) check-eco1-counters
+	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_OUT=$(ECO1)/four_state scripts/four_state/run.sh
 	tests/measurement_targets_selftest.sh
 	scripts/four_state/run.sh --selftest
 	scripts/four_state/run.sh

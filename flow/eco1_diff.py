@@ -418,6 +418,7 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--critical", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
@@ -432,6 +433,10 @@ def main():
     base = Design(*read_netlist(options.base), library)
     patched = Design(*read_netlist(options.patched), library)
     layout = layout_instances(options.layout)
+    with open(options.critical) as channel:
+        critical = {line.strip().replace("\\", "") for line in channel if line.strip()}
+    if not critical:
+        sys.exit(f"eco1_diff: no cell in {options.critical}")
 
     # Registers, gates and macros keep their names, so both netlists must have
     # the same ends and the same sources.
@@ -485,12 +490,19 @@ def main():
         sys.exit(f"eco1_diff: output ports changed, such as {ports[:5]}; the patch rewires no port")
 
     # Base nets that the cones may read instead of new logic: those of a cell
-    # that is still in the layout and that vary under the patterns
+    # that is still in the layout, that vary under the patterns, and that lie
+    # on no near-critical path of the layout. Gates on such paths are copied
+    # into the cones instead; registers and macros are read all the same.
     reuse = {}
+    avoided = 0
     for net, (index, pin) in sorted(base.driver.items()):
         master, name, pins = base.cells[index]
-        if net in base_varying and name in layout and net in base_signatures:
-            reuse.setdefault(base_signatures[net], (net, name, pin))
+        if net not in base_varying or name not in layout or net not in base_signatures:
+            continue
+        if name in critical and not library.get(master, {"sequential": True})["sequential"]:
+            avoided += 1
+            continue
+        reuse.setdefault(base_signatures[net], (net, name, pin))
 
     # The patched base must equal the patched netlist at every end. Where it
     # does not, a reused net only looked alike, and that end takes its whole
@@ -545,6 +557,7 @@ def main():
         channel.write(f"cone inputs             {len(leaves)}\n")
         for kind, count in sorted(leaf_kinds.items()):
             channel.write(f"  {kind:<24}{count}\n")
+        channel.write(f"near-critical nets      {avoided} not read\n")
         channel.write(f"whole cones             {'yes' if whole else 'no'}\n")
         channel.write("patched base            proved equal to the patched netlist at every end\n")
         for key in sorted(changed):

@@ -5,7 +5,7 @@
 source flow/lib.tcl
 source flow/budgets.tcl
 source flow/parasitics.tcl
-flow_begin final patch
+flow_begin final repair
 flow_read_sdc 1
 
 # As in the base's final stage, the database is written before extraction.

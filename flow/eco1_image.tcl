@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# Added and resized cells are highlighted, as the patch stage listed them.
+# Added and resized cells are highlighted, as the patch and repair stages
+# listed them.
 set marked 0
-foreach kind {added resized} {
-  set channel [open $flow(build)/patch/$kind.txt]
+foreach list {patch/added patch/resized repair/resized} {
+  set channel [open $flow(build)/$list.txt]
   foreach name [split [read $channel] \n] {
     if {$name eq ""} continue
     select -type Inst -name [string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $name] -highlight 0

@@ -53,8 +53,20 @@ global_route -start_incremental
 # Netlist
 # =============================================================================
 
-# A net of the layout and the nets that repeat it through buffers
+# Cells of the base's near-critical paths, as flow/eco1_slack.tcl listed them
+set channel [open $flow(dir)/critical.txt]
+foreach name [split [read $channel] \n] {
+  if {$name ne ""} {
+    dict set critical [string map {\\ ""} $name] 1
+  }
+}
+close $channel
+
+# A net of the layout and the nets that repeat it through buffers, leaving
+# out the buffers of near-critical paths. On the fifth trial a tap on such a
+# buffer took a clock gate enable from +0.20 to +0.08 ns.
 proc buffer_family {net} {
+  global critical
   set family [list $net]
   set queue [list $net]
   while {[llength $queue]} {
@@ -63,6 +75,7 @@ proc buffer_family {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[dict exists $critical [string map {\\ ""} [$inst getName]]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL" && [lsearch -exact $family $output] < 0} {
         lappend family $output
@@ -266,12 +279,16 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# A layout net whose new loads lie far from its driver, or would take it
-# past the fanout limit of eight, feeds them through a buffer of its own
-# beside the driver. The buffer's net is new, so the repair below may
-# buffer it along its length, while the old loads keep their wire.
+# A layout net feeds its new loads through a buffer of its own beside the
+# driver, unless it has one new load right beside the driver. The buffer's
+# net is new, so the repair below may buffer it along its length, while the
+# old loads keep their wire and see one small pin more. On the second trial
+# five new loads on the net of an sg13g2_inv_1 took an old path to
+# u_axil.response_data[11] from above +0.35 to +0.06 ns, and on the third
+# one load 90 um away took it to -0.24 ns.
 set flow(eco1_fanout)      8
-set flow(eco1_tap_span_um) 100
+set flow(eco1_tap_span_um) 20
+set flow(eco1_tap_buffer)  sg13g2_buf_1
 set taps 0
 set tap_cells {}
 dict for {name sinks} $leaves {
@@ -297,11 +314,11 @@ dict for {name sinks} $leaves {
     }
     set span [expr {max($span, [dbu_to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
   }
-  if {$span <= $flow(eco1_tap_span_um) && $sinks + [llength $loads] <= $flow(eco1_fanout)} continue
+  if {[llength $loads] == 1 && $span <= $flow(eco1_tap_span_um) && $sinks < $flow(eco1_fanout)} continue
   if {$sinks >= $flow(eco1_fanout)} {
     error "eco1_patch: the net of $name already has $flow(eco1_fanout) loads"
   }
-  set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco1_tap_[incr taps]]
+  set tap [odb::dbInst_create $block [$db findMaster $flow(eco1_tap_buffer)] eco1_tap_[incr taps]]
   set tap_net [odb::dbNet_create $block eco1_tap_${taps}_net]
   foreach iterm $loads {
     $iterm disconnect
