@@ -15,8 +15,8 @@
 #   Clock     Corner Reference pin                                   Early     Late
 #   axil_clk  slow   u_axil.write_data[5]$_DFF_PN0_/CLK             1.7157   1.8963
 #   axil_clk  fast   u_axil.write_word[0]$_DFF_PN0_/CLK             0.7198   0.7955
-#   clk       slow   u_correlator.fill_count[0]$_DFFE_PN0P_/CLK     1.6811   1.8581
-#   clk       fast   u_scheduler.count_local[37]$_DFF_PN0_/CLK      0.7268   0.8033
+#   clk       slow   u_correlator.g_pair[1].u_lane.product_qs[37]$_DFF_PN0_/CLK   1.6828   1.8599
+#   clk       fast   m_axis_report_tdata[33]$_DFF_PN0_/CLK          0.7274   0.8040
 #
 # Name the corner (slow or fast) in chevrotain_corner before this file is read.
 
@@ -76,31 +76,31 @@ set_load 0.010 [all_outputs]
 # Sample stream
 set sample_in  [get_ports {s_axis_sample_tdata[*] s_axis_sample_tvalid}]
 set sample_out [get_ports s_axis_sample_tready]
-set_input_delay  -clock clk -max [dict get {slow 5.1581 fast 4.1033} $::chevrotain_corner] $sample_in
-set_input_delay  -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner] $sample_in
-set_output_delay -clock clk -max [dict get {slow 1.4419 fast 2.4967} $::chevrotain_corner] $sample_out
-set_output_delay -clock clk -min [dict get {slow -1.6811 fast -0.7268} $::chevrotain_corner] $sample_out
+set_input_delay  -clock clk -max [dict get {slow 5.1599 fast 4.1040} $::chevrotain_corner] $sample_in
+set_input_delay  -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner] $sample_in
+set_output_delay -clock clk -max [dict get {slow 1.4401 fast 2.4960} $::chevrotain_corner] $sample_out
+set_output_delay -clock clk -min [dict get {slow -1.6828 fast -0.7274} $::chevrotain_corner] $sample_out
 
 # Frame time
 set frame_in [get_ports {frame_time[*]}]
-set_input_delay -clock clk -max [dict get {slow 5.6581 fast 4.6033} $::chevrotain_corner] $frame_in
-set_input_delay -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner] $frame_in
+set_input_delay -clock clk -max [dict get {slow 5.6599 fast 4.6040} $::chevrotain_corner] $frame_in
+set_input_delay -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner] $frame_in
 
 # Report stream
 set report_out [get_ports {m_axis_report_tdata[*] m_axis_report_tvalid}]
 set report_in  [get_ports m_axis_report_tready]
-set_output_delay -clock clk -max [dict get {slow 2.3419 fast 3.3967} $::chevrotain_corner] $report_out
-set_output_delay -clock clk -min [dict get {slow -1.6811 fast -0.7268} $::chevrotain_corner] $report_out
-set_input_delay  -clock clk -max [dict get {slow 6.0581 fast 5.0033} $::chevrotain_corner] $report_in
-set_input_delay  -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner] $report_in
+set_output_delay -clock clk -max [dict get {slow 2.3401 fast 3.3960} $::chevrotain_corner] $report_out
+set_output_delay -clock clk -min [dict get {slow -1.6828 fast -0.7274} $::chevrotain_corner] $report_out
+set_input_delay  -clock clk -max [dict get {slow 6.0599 fast 5.0040} $::chevrotain_corner] $report_in
+set_input_delay  -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner] $report_in
 
 # Scan chains 0 to 6
 set chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  -clock clk -max [dict get {slow 5.8581 fast 4.8033} $::chevrotain_corner] $chain_in
-set_input_delay  -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner] $chain_in
-set_output_delay -clock clk -max [dict get {slow 2.1419 fast 3.1967} $::chevrotain_corner] $chain_out
-set_output_delay -clock clk -min [dict get {slow -1.6811 fast -0.7268} $::chevrotain_corner] $chain_out
+set_input_delay  -clock clk -max [dict get {slow 5.8599 fast 4.8040} $::chevrotain_corner] $chain_in
+set_input_delay  -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner] $chain_in
+set_output_delay -clock clk -max [dict get {slow 2.1401 fast 3.1960} $::chevrotain_corner] $chain_out
+set_output_delay -clock clk -min [dict get {slow -1.6828 fast -0.7274} $::chevrotain_corner] $chain_out
 
 # =============================================================================
 # Clock axil_clk

@@ -15,8 +15,8 @@
 #   Clock     Corner Reference pin                                   Early     Late
 #   axil_clk  slow   u_axil.write_data[5]$_DFF_PN0_/CLK             1.7157   1.8963
 #   axil_clk  fast   u_axil.write_word[0]$_DFF_PN0_/CLK             0.7198   0.7955
-#   clk       slow   u_correlator.fill_count[0]$_DFFE_PN0P_/CLK     1.6811   1.8581
-#   clk       fast   u_scheduler.count_local[37]$_DFF_PN0_/CLK      0.7268   0.8033
+#   clk       slow   u_correlator.g_pair[1].u_lane.product_qs[37]$_DFF_PN0_/CLK   1.6828   1.8599
+#   clk       fast   m_axis_report_tdata[33]$_DFF_PN0_/CLK          0.7274   0.8040
 #
 # Name the corner (slow or fast) in chevrotain_corner before this file is read.
 
@@ -74,18 +74,18 @@ set_load 0.010 [all_outputs]
 # Scan chains 0 to 6
 set chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  -clock clk -max [dict get {slow 11.8581 fast 10.8033} $::chevrotain_corner] $chain_in
-set_input_delay  -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner]  $chain_in
-set_output_delay -clock clk -max [dict get {slow 8.1419 fast 9.1967} $::chevrotain_corner] $chain_out
-set_output_delay -clock clk -min [dict get {slow -1.6811 fast -0.7268} $::chevrotain_corner]  $chain_out
+set_input_delay  -clock clk -max [dict get {slow 11.8599 fast 10.8040} $::chevrotain_corner] $chain_in
+set_input_delay  -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner]  $chain_in
+set_output_delay -clock clk -max [dict get {slow 8.1401 fast 9.1960} $::chevrotain_corner] $chain_out
+set_output_delay -clock clk -min [dict get {slow -1.6828 fast -0.7274} $::chevrotain_corner]  $chain_out
 
 # Stream ports
 set stream_in  [get_ports {s_axis_sample_tdata[*] s_axis_sample_tvalid frame_time[*] m_axis_report_tready}]
 set stream_out [get_ports {s_axis_sample_tready m_axis_report_tdata[*] m_axis_report_tvalid}]
-set_input_delay  -clock clk -max [dict get {slow 11.8581 fast 10.8033} $::chevrotain_corner] $stream_in
-set_input_delay  -clock clk -min [dict get {slow 1.6811 fast 0.7268} $::chevrotain_corner]  $stream_in
-set_output_delay -clock clk -max [dict get {slow 8.1419 fast 9.1967} $::chevrotain_corner] $stream_out
-set_output_delay -clock clk -min [dict get {slow -1.6811 fast -0.7268} $::chevrotain_corner]  $stream_out
+set_input_delay  -clock clk -max [dict get {slow 11.8599 fast 10.8040} $::chevrotain_corner] $stream_in
+set_input_delay  -clock clk -min [dict get {slow 1.6828 fast 0.7274} $::chevrotain_corner]  $stream_in
+set_output_delay -clock clk -max [dict get {slow 8.1401 fast 9.1960} $::chevrotain_corner] $stream_out
+set_output_delay -clock clk -min [dict get {slow -1.6828 fast -0.7274} $::chevrotain_corner]  $stream_out
 
 # =============================================================================
 # Clock axil_clk
