@@ -152,12 +152,19 @@ The findings of the review of release 1.1 are listed in the table below.
 ======  ==========================================  ========  ==============================================  ==========================
 ID      Failing case                                Severity  Fix                                             Covered by
 ======  ==========================================  ========  ==============================================  ==========================
+R-14    release 1.1 was never built by one          high      the release run of 1.2 is one ``make signoff    the release run of 1.2,
+        command at its own commit: two commits                SIGNOFF_FLAGS=--record`` at the release         not yet made (pending row
+        came into the clone while it ran, the                 commit, from a fresh clone beside the lock      ``release-1.2-unbuilt``)
+        views were committed from another                     folder into an empty build folder. ``make
+        checkout, and ``lock`` read N/A since                 signoff`` builds the views that it compares,
+        the clone had no lock folder beside it                and the base stages must repeat r14's figures
 R-15    a tree past its goals would pass: ``make    medium    ``make check-clocks`` runs the latency report   ``make check-clocks`` on
-        clock-latency`` prints the ``clk`` mean               on a given database after its self-tests, and   r14, whose self-test fails
-        and spread and the ``axil_clk`` offset                the report fails when the ``clk`` mean passes   late clocks, a slow leaf,
-        but fails on no miss, while the repair's              2.4 ns, its spread 0.5 ns or the ``axil_clk``   a late ``axil_clk``
-        spread estimate of 0.392 ns came out at               offset 0.15 ns, or when a figure or bound       and an unparsed bound
-        0.461 ns once routed (r14)                            cannot be read
+        clock-latency`` prints the ``clk`` mean               on a given database after its self-tests, and   r14 and e6, and in ``make
+        and spread and the ``axil_clk`` offset                the report fails when the ``clk`` mean passes   signoff`` on both final
+        but fails on no miss, while the repair's              2.4 ns, its spread 0.5 ns or the ``axil_clk``   databases; its self-test
+        spread estimate of 0.392 ns came out at               offset 0.15 ns, or when a figure or bound       fails late clocks, a slow
+        0.461 ns once routed (r14)                            cannot be read                                  leaf, a late ``axil_clk``
+                                                                                                              and an unparsed bound
 R-16    592 delay cells and 201 ``sg13g2_buf_1``    low       none needed, since every pin they drive is      ``make clock-cell-slew``
         drive the ``clk`` tree of r14, and no                 inside its limit (worst 0.168 ns at a           on r14, specification,
         figure showed the slew at their loads or              register clock pin against 0.17 ns) and they    section 5.4
@@ -172,5 +179,5 @@ them sound:
 SRAM area of 0.98 mm2 in three rows, the SRAM read path with about 0.6 ns
 left (1.0 ns with the early SRAM clock), SRAM input hold of up to 1.38 ns at
 the slow corner and 0.64 ns at the fast corner, the port budgets, 124 south
-and about 140 west pins, and the cycle budgets of section 6 of the
-specification.
+and about 140 west pins, and the cycle counts of section 9 of the signal
+processing specification.

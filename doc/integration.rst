@@ -15,8 +15,11 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of release 1.1
-(run r14, signed off at commit 141b1ef), and each figure names its run.
+repository (section 9). The views of ``views/`` are those of change 1 on
+candidate e6 of release 1.2 (``runs/e1_e6_change1.rst``), whose release run
+is still to be made. Change 1 kept the ports, pins, outline and clock trees,
+so the LEF and scan description are those of release 1.1, and the Liberty
+models and hand-off SDC follow e6's timing. Figures below name their run.
 
 2 Views
 =======
@@ -106,8 +109,8 @@ arrival taken midway between early and late.
 =============  ===========  ===========================================
 Clock          Mean         Least and greatest register arrival
 =============  ===========  ===========================================
-``clk``        1.770 ns    1.575 ns and 1.968 ns (9,574 registers)
-``axil_clk``   1.803 ns    1.757 ns and 1.831 ns (110 registers)
+``clk``        1.770 ns     1.575 ns and 1.968 ns (9,574 registers)
+``axil_clk``   1.803 ns     1.757 ns and 1.831 ns (110 registers)
 =============  ===========  ===========================================
 
 These are the figures of the final database of run r14, release 1.1,
@@ -246,9 +249,39 @@ chip's fill, which must also cover the block.
 9 Building the views
 ====================
 
-``make gds`` builds the block from the RTL to GDS in ``build/``, and
-``make signoff`` runs the project's checks and the sign-off command on it.
-``make views`` then writes the views, and ``make views-commit`` copies the
-small ones into ``views/``. Each stage saves its database and runs again
+``make gds`` builds the base design of release 1.1 from the RTL to GDS in
+``build/``, and ``make eco1-gds`` places and routes change 1 into a copy of
+its final database in ``build/eco1/``. ``make views`` writes the views of
+change 1 into ``build/eco1/views/``, and ``make views-commit`` copies the
+small ones into ``views/``. ``make signoff`` builds all of these and runs
+the project's checks and the sign-off command on both databases. Each stage saves its database and runs again
 only when the content of its inputs changes. The views follow the same
 rule, so a new checkout over a built folder writes none of them again.
+
+10 Changes of release 1.2
+=========================
+
+Release 1.2 is release 1.1 with change 1, made on its routed database. The
+ports, the pin order, the outline and the clock trees of release 1.1 are
+kept, and every remaining cell stays where it was, so the chip's floorplan
+and clocking are unchanged. On e6 the ``clk`` registers' mean latency is
+1.771 ns with a spread of 0.408 ns, and ``axil_clk`` lies 0.031 ns after
+``clk``. What software sees is listed below.
+
+==========================  ===================================================
+Register                    Release 1.2
+==========================  ===================================================
+``STATUS`` bit 2            1 while any context entry holds a burst, from its
+                            allocation until the MER unit frees the entry
+``WAVEFORM[n]``             a write while ``CONTROL`` run is 1, or while
+                            ``STATUS`` bit 2 is 1, is answered with SLVERR and
+                            leaves the entry as it was
+``LATE_SKIPPED`` to         hold 0xFFFF once they reach it, instead of
+``BURSTS_FLAGGED``          wrapping to 0
+``BURSTS_DONE``             wraps as before, so differences of it stay valid
+==========================  ===================================================
+
+Software that loads the waveform table clears run, waits until ``STATUS``
+bit 2 reads 0 and then writes the table. A driver that wrote the table
+while bursts ran must change, since those writes are now refused. An error
+counter at 0xFFFF means 65,535 events or more since the last ``clk`` reset.

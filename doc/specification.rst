@@ -758,3 +758,68 @@ cell of 0.256 ns moves a path's clock arrival by 0.013 ns each way, against
 Data inputs are driven by ``sg13g2_buf_4`` and the clock ports by
 ``sg13g2_buf_8``. Every output drives 10 fF. Signals use Metal2 to Metal5
 and no signal runs above Metal5.
+
+6 Change 1
+==========
+
+Change 1 refuses a write to the waveform table while the table is in use,
+shows bursts in flight in ``STATUS`` bit 2, and stops the five error
+counters at 0xFFFF. Its text for sections 3.3 and 3.4 and for the interface
+is held in ``eco/eco1/specification.patch``, with the RTL, model and bench
+changes beside it. The design of release 1.1 is left as it is, and the
+change is made on its routed database.
+
+6.1 Method
+----------
+
+Release 1.1 holds no spare cells, so the new logic needs new cells on the
+base layers and the change is made on all layers. The patched RTL is
+synthesized with the base's script. ABC maps the whole flat netlist afresh,
+so the two netlists differ in structure almost everywhere, and the changed
+registers are found by function. Random patterns at seven densities of ones
+find the register inputs, clock gate enables and ports whose function
+changed, and ABC proves every other one equal. The fan-in cone of each
+changed input is taken from the patched netlist and cut where a net of the
+layout computes the same function, which a second proof confirms for the
+patched base netlist as a whole.
+
+The cones never read a net of a gate that lies on a path with less than
+0.35 ns of setup slack in the layout, measured on its extraction. Such gates
+are copied into the cone instead, so that the near-critical paths of
+release 1.1 keep their loads. The cones are added to a copy of the final
+database, each changed input is moved to its new cone, and gates left
+without a load are removed back to the registers. New cells start at the
+mean of the new cells and changed inputs that they connect to, which
+gathers each cone at the registers that it feeds, and are legalized with
+every unchanged cell locked. A net of the layout feeds its new loads
+through a buffer of its own beside its driver, unless it gets one new load
+within 20 um, so that an old path sees one small pin more at most. The new
+loads go on the net of the driver's buffer tree with the fewest loads,
+leaving out the buffers of near-critical paths. Only
+the new nets are repaired, and only the new cells are sized. Every net
+whose pins changed is routed again, on top of the routing of release 1.1.
+The routed patch is then extracted, and cells on paths left with less than
+0.12 ns of setup slack are sized in place, since the router moves some
+wires next to those that it routes again and so slows a few old paths.
+
+6.2 Size
+--------
+
+The cone analysis of ``flow/eco1_diff.py`` and the placement of the patch
+gave the figures below, before the patch was routed. The sign-off bounds of
+change 1 are set from them. The router also moves some wires of nets next
+to those that it routes again, and sign-off counts them as rerouted, so the
+bound on rerouted nets allows twice the patch's own count.
+
+==========================  =========  =========================================
+Figure                      Estimate   Bound in ``chevrotain_eco1.toml``
+==========================  =========  =========================================
+Changed register inputs     25         none
+Changed clock gate enables  13         none
+Cone cells                  157        none
+Buffers on layout nets      172        none
+Repair buffers              154        none
+Cells added                 about 490  550
+Cells removed               135        150
+Nets routed again           739        1,600
+==========================  =========  =========================================

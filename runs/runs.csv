@@ -45,3 +45,9 @@ r14,clock tree,frozen 2368.80 x 1769.04,-0.006,-0.007,0.100,,,,2414171,58,r14_re
 r14,global route,frozen 2368.80 x 1769.04,-0.004,-0.004,0.089,0,,,2423831,58,r14_release_1.1.rst
 r14,routed extracted,frozen 2368.80 x 1769.04,-0.102,-0.368,0.021,,0,,,,r14_release_1.1.rst
 r14,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,93483,1445440,57.9,r14_release_1.1.rst
+e1,change 1 final,frozen 2368.80 x 1769.04,-0.708,-7.198,0.072,,,,,,e1_e6_change1.rst
+e2,change 1 final,frozen 2368.80 x 1769.04,0.061,0.000,0.070,,,,,,e1_e6_change1.rst
+e3,change 1 final,frozen 2368.80 x 1769.04,-0.235,-0.235,0.069,,,,,,e1_e6_change1.rst
+e4,change 1 final,frozen 2368.80 x 1769.04,-2.506,-43.270,0.069,,,,,,e1_e6_change1.rst
+e5,change 1 final,frozen 2368.80 x 1769.04,0.080,0.000,0.063,,,,,,e1_e6_change1.rst
+e6,change 1 final,frozen 2368.80 x 1769.04,0.116,0.000,0.063,,0,,1448700,58,e1_e6_change1.rst
