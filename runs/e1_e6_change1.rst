@@ -94,8 +94,8 @@ The sign-off of change 1 ran on e6 with ``-D build`` naming its folder.
 Every check passed but ``rebuilt``, since the views of e6 were committed
 after the run had started, and ``record``, since ``runs/signoff.csv`` had
 no row of change 1 yet. A second run with ``--record``, started once
-the views were committed, passed ``rebuilt``, and its result is given in
-section 4. The base configuration read SIGNOFF PASS on the database of r14
+the views were committed, read SIGNOFF PASS (31 passed, ``record`` not
+applicable while it writes the rows of change 1 into ``runs/signoff.csv``). The base configuration read SIGNOFF PASS on the database of r14
 (30 passed) after its modes, ports and power were moved into
 ``signoff/chevrotain.common.toml``. The figures of e6 are set against r14
 below.
@@ -136,6 +136,9 @@ trials ran, and not by one ``make signoff`` from an empty build folder at a
 release commit beside the lock folder, as review finding R-14 asks. That
 run takes about 3.5 hours (r14's 90 minutes of base stages, about 40 of
 change 1 and an hour of sign-off) and was not started, so release 1.2 is
-not yet named. ``make views`` of change 1 on a copy of r14's build folder,
-run to show that ``make`` repeats e6, had not ended when this record was
-written.
+not yet named. ``make views`` of change 1, run on a copy of r14's build folder to show
+that ``make`` repeats e6, wrote the same cones, near-critical list and
+lists of added, removed and rerouted cells and nets as e6, byte for byte,
+and the same timing after placement. Its repair, final and view stages
+had not ended when this record was written, so the views of e6 are not
+yet shown to come out equal from ``make``.
