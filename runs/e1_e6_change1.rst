@@ -139,6 +139,17 @@ change 1 and an hour of sign-off) and was not started, so release 1.2 is
 not yet named. ``make views`` of change 1, run on a copy of r14's build folder to show
 that ``make`` repeats e6, wrote the same cones, near-critical list and
 lists of added, removed and rerouted cells and nets as e6, byte for byte,
-and the same timing after placement. Its repair, final and view stages
-had not ended when this record was written, so the views of e6 are not
-yet shown to come out equal from ``make``.
+and the same timing after placement. Its repair and final stages gave
+the same slacks (+0.116 and +0.063 ns) and resized the same cell. Its views
+did not all come out equal: ``signoff run --only rebuilt`` failed 3 of 6.
+
+.. code-block:: text
+
+   fail views/chevrotain_slow_1p08V_125C.lib: 4 entries differ ...
+     s_axis_sample_tdata[11]/timing/rise_constraint/values (-0.00323 against -0.00005)
+   fail views/chevrotain.func.sdc: differs from build/eco1/views/chevrotain.func.sdc
+
+The SDC names another register nearest the clock mean, with the same
+arrival, so the choice among registers of equal arrival differs between
+sessions. It must be made by name before the release run, whose
+``rebuilt`` check would fail otherwise (pending row ``views-tie-break``).
