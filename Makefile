@@ -263,6 +263,13 @@ ECO1_PATCHES := $(addprefix eco/eco1/,specification.patch rtl.patch model.patch 
 ECO1_SOURCES := rtl flow constraints doc model tb tests design.json
 ECO1_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO1)
 
+# The stages of change 1 run with the kernel's address randomization off.
+# The resizer and the incremental global route visit some cells and nets in
+# an order that follows their addresses in memory, so with randomization on
+# two builds of the same inputs routed a few nets differently, and their
+# views differed (flow/eco1_lib.tcl).
+ECO1_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
+
 .PHONY: eco1 eco1-gds eco1-checks
 eco1:     $(ECO1)/final/final.odb
 eco1-gds: $(ECO1)/final/$(DESIGN).gds
@@ -297,30 +304,30 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha256 | setup
 # that the cones leave their nets alone.
 BASE_FINAL        := $(addprefix $(BUILD)/final/,final.odb $(DESIGN).v $(DESIGN).slow.spef $(DESIGN).fast.spef)
 eco1/patch_inputs := $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(BASE_FINAL) \
-                     flow/eco1_slack.tcl flow/eco1_diff.py flow/eco1_patch.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
+                     flow/eco1_slack.tcl flow/eco1_diff.py flow/eco1_patch.tcl flow/eco1_lib.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
 $(ECO1)/patch/patch.odb: $(ECO1)/patch/inputs.sha256
 	mkdir -p $(ECO1)/base
 	cp $(BUILD)/final/final.odb $(ECO1)/base/base.odb
 	cp $(BUILD)/final/$(DESIGN).slow.spef $(ECO1)/base/base.slow.spef
 	cp $(BUILD)/final/$(DESIGN).fast.spef $(ECO1)/base/base.fast.spef
-	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/patch/slack.log flow/eco1_slack.tcl
+	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/patch/slack.log flow/eco1_slack.tcl
 	python3 flow/eco1_diff.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --base $(BUILD)/synth/$(DESIGN).v --patched $(ECO1)/synth/$(DESIGN).v --layout $(BUILD)/final/$(DESIGN).v \
 	  --critical $(ECO1)/patch/critical.txt --out $(ECO1)/patch/cones.tcl --report $(ECO1)/patch/cones.rpt \
 	  --work $(ECO1)/patch
-	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/patch/patch.log flow/eco1_patch.tcl
+	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/patch/patch.log flow/eco1_patch.tcl
 
 # The repair after routing sizes cells on the paths that the routed patch
 # left short of the margin, on its own extraction.
-eco1/repair_inputs := $(ECO1)/patch/patch.odb flow/eco1_extract.tcl flow/eco1_repair.tcl flow/budgets.tcl \
+eco1/repair_inputs := $(ECO1)/patch/patch.odb flow/eco1_extract.tcl flow/eco1_repair.tcl flow/eco1_lib.tcl flow/budgets.tcl \
                       flow/parasitics.tcl $(LIBRARY) $(SDC)
 $(ECO1)/repair/repair.odb: $(ECO1)/repair/inputs.sha256
-	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/repair/extract.log flow/eco1_extract.tcl
-	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/repair/repair.log flow/eco1_repair.tcl
+	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/repair/extract.log flow/eco1_extract.tcl
+	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/repair/repair.log flow/eco1_repair.tcl
 
 eco1/final_inputs := $(ECO1)/repair/repair.odb flow/eco1_final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 $(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha256
-	BUILD=$(ECO1) $(OPENROAD) -log $(ECO1)/final/final.log flow/eco1_final.tcl
+	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/final/final.log flow/eco1_final.tcl
 
 # The bench cases of change 1, from its patched model
 .PHONY: eco1-cases

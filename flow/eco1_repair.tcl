@@ -4,6 +4,7 @@
 
 source flow/lib.tcl
 source flow/budgets.tcl
+source flow/eco1_lib.tcl
 flow_begin repair patch
 flow_read_sdc 1
 set_dont_use $flow(dont_use)
@@ -82,13 +83,13 @@ global_route -end_incremental -allow_congestion
 
 set_routing_layers -signal $flow(signal_layers) -clock $flow(signal_layers)
 set route_args [list -output_drc $flow(dir)/drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+eco1_detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $flow(antenna_margin)
   place_new_cells
   global_connect
-  detailed_route {*}$route_args
+  eco1_detailed_route {*}$route_args
   incr round
 }
 check_antennas -report_file $flow(dir)/antenna.rpt
