@@ -267,8 +267,13 @@ ECO1_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO1)
 # The resizer and the incremental global route visit some cells and nets in
 # an order that follows their addresses in memory, so with randomization on
 # two builds of the same inputs routed a few nets differently, and their
-# views differed (flow/eco1_lib.tcl).
-ECO1_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
+# views differed (flow/eco1_lib.tcl). The addresses also follow the
+# process's environment: r15, under another make command line, routed
+# otherwise than d1. The sessions therefore get a fixed environment; so
+# run, d5 and d6 (other checkout path, other variables) wrote the same
+# final database.
+ECO1_OPENROAD := env -i PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" BUILD=$(ECO1) OUTLINE=$(OUTLINE) \
+                 setarch $(shell uname -m) -R $(OPENROAD)
 
 .PHONY: eco1 eco1-gds eco1-checks
 eco1:     $(ECO1)/final/final.odb

@@ -176,11 +176,14 @@ change 1 against r14 remain those of candidate e6 in
   follows the process's environment and paths even with randomization off:
   d1 and d2 were made in equal checkouts under equal commands, r15 was
   not.
-- Ways not yet tried: to run change 1's sessions under a fixed
-  environment (``env -i`` with a fixed set of variables) from a run folder
-  of fixed name; or to write the views from a database that the release
-  run does not rebuild. Either must be shown by two builds in different
-  checkouts before the next release run.
+- Change 1's sessions then got a fixed environment (``env -i`` with PATH,
+  PDK_ROOT, FLOW_HOME, BUILD and OUTLINE, in ``ECO1_OPENROAD``). Two
+  ``make eco1`` so, d5 in the checkout of d1 and d6 in a checkout of
+  another path with another variable and ``SIGNOFF_FLAGS=--record`` on the
+  command line, wrote the same ``final.odb`` byte for byte (flow setup
+  +0.116 ns, hold +0.063 ns). Their routing differs from d1's, so
+  ``views/`` (d1's) must be made again with this flow and committed before
+  the next release run; that was not done.
 - Release 1.2 was not made, its figures were not recorded, and issue 18's
   views and release are left open.
 
