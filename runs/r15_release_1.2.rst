@@ -115,6 +115,32 @@ slacks (setup +0.116 ns, hold +0.063 ns as the flow counts them). Its
 legalized database differed from d1's only in the order of the taps'
 supply pins, and its routing in a few nets, as the first rebuild had.
 
+Layout of change 1 in r15 (``make build/eco1/final/eco1.png`` in the
+clone, added and resized cells marked):
+
+.. image:: layout_r15_change1.png
+   :width: 480
+
+Excerpts of change 1's final stage in r15 (flow report, slow corner):
+
+.. code-block:: text
+
+   final.timing.rpt
+   slow  setup_wns    0.116  setup_tns      0.000  hold_wns    0.224  hold_tns      0.000
+   fast  setup_wns    2.402  setup_tns      0.000  hold_wns    0.063  hold_tns      0.000
+
+   final.setup_ends.rpt, group clk (worst three ends)
+   m_axis_report_tdata[51]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)     9.45    9.34    0.12 (MET)
+   log_access_read_data[112]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   9.44    9.32    0.12 (MET)
+   log_access_read_data[124]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   9.47    9.35    0.12 (MET)
+
+   repair/drc.rpt (router's markers after the repair stage's route): empty
+   sign-off of change 1: routing 6 of 6, antenna 1 of 1, lvs 11 of 11;
+   drc not reached (killed); base's drc 3 of 3 (density not checked)
+
+Congestion was not judged again: change 1 routes only 739 nets in a
+routed block, and each of its detailed routes ended at 0 violations.
+
 4 Sign-off
 ==========
 
