@@ -95,6 +95,11 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	ECO_FROM=eco $(OPENROAD) -log $(BUILD)/eco/extract_2.log flow/extract.tcl
 	ECO_FROM=eco $(OPENROAD) -log $(BUILD)/eco/eco_2.log flow/eco.tcl
 
+# The final stage writes its netlist and parasitics beside its database, so
+# that a build from an empty folder can start from 'make views' as well as
+# from 'make signoff'.
+$(addprefix $(BUILD)/final/,$(DESIGN).v $(DESIGN).slow.spef $(DESIGN).fast.spef): $(BUILD)/final/final.odb ;
+
 floorplan: $(BUILD)/pdn/pdn.odb
 place:     $(BUILD)/place/place.odb
 cts:       $(BUILD)/cts/cts.odb
