@@ -152,12 +152,12 @@ The findings of the review of release 1.1 are listed in the table below.
 ======  ==========================================  ========  ==============================================  ==========================
 ID      Failing case                                Severity  Fix                                             Covered by
 ======  ==========================================  ========  ==============================================  ==========================
-R-14    release 1.1 was never built by one          high      the release run of 1.2 is one ``make signoff    r15 (commit 14301e1): base
-        command at its own commit: two commits                SIGNOFF_FLAGS=--record`` at the release         equal to r14 byte for byte,
-        came into the clone while it ran, the                 commit, from a fresh clone beside the lock      ``lock`` PASS in both
-        views were committed from another                     folder into an empty build folder. ``make       configurations; change 1
-        checkout, and ``lock`` read N/A since                 signoff`` builds the views that it compares,    failed ``rebuilt``, so not
-        the clone had no lock folder beside it                and the base stages must repeat r14's figures   met (``release-1.2-unbuilt``)
+R-14    release 1.1 was never built by one          high      the release run of 1.2 is one ``make signoff    r17 (commit 0a34c0c): base
+        command at its own commit: two commits                SIGNOFF_FLAGS=--record`` at the release         equal to r14 byte for byte;
+        came into the clone while it ran, the                 commit, from a fresh clone beside the lock      SIGNOFF PASS in both
+        views were committed from another                     folder into an empty build folder. ``make       configurations, ``lock`` 3
+        checkout, and ``lock`` read N/A since                 signoff`` builds the views that it compares,    of 3 and 2 of 2, ``rebuilt``
+        the clone had no lock folder beside it                and the base stages must repeat r14's figures   6 of 6
 R-15    a tree past its goals would pass: ``make    medium    ``make check-clocks`` runs the latency report   ``make check-clocks`` on
         clock-latency`` prints the ``clk`` mean               on a given database after its self-tests, and   r14 and e6, and in ``make
         and spread and the ``axil_clk`` offset                the report fails when the ``clk`` mean passes   signoff`` on both final

@@ -15,11 +15,13 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of change 1 on
-candidate e6 of release 1.2 (``runs/e1_e6_change1.rst``), whose release run
-is still to be made. Change 1 kept the ports, pins, outline and clock trees,
-so the LEF and scan description are those of release 1.1, and the Liberty
-models and hand-off SDC follow e6's timing. Figures below name their run.
+repository (section 9). The views of ``views/`` are those of release 1.2
+(commit 0a34c0c), written by its release run r17
+(``runs/r17_release_1.2.rst``), whose ``rebuilt`` check found them equal.
+Change 1 kept the ports, pins, outline and clock trees, so the LEF and scan
+description are those of release 1.1, and the Liberty models and hand-off
+SDC follow r17's timing. Each Liberty model is written in an OpenROAD
+session with only its own corner loaded. Figures below name their run.
 
 2 Views
 =======
@@ -264,7 +266,7 @@ rule, so a new checkout over a built folder writes none of them again.
 Release 1.2 is release 1.1 with change 1, made on its routed database. The
 ports, the pin order, the outline and the clock trees of release 1.1 are
 kept, and every remaining cell stays where it was, so the chip's floorplan
-and clocking are unchanged. On e6 the ``clk`` registers' mean latency is
+and clocking are unchanged. On r17 the ``clk`` registers' mean latency is
 1.771 ns with a spread of 0.408 ns, and ``axil_clk`` lies 0.031 ns after
 ``clk``. What software sees is listed below.
 

@@ -210,8 +210,8 @@ change 1 against r14 remain those of candidate e6 in
   +0.116 ns, hold +0.063 ns). Their routing differs from d1's, so
   ``views/`` (d1's) must be made again with this flow and committed before
   the next release run; that was not done.
-- Release 1.2 was not made, its figures were not recorded, and issue 18's
-  views and release are left open.
+- Release 1.2 was not made, its figures were not recorded, and its views
+  and release are left open.
 
 7 Release
 =========

@@ -29,11 +29,11 @@ chevrotain_eco1,die_area_um2,4.28035e+06
 chevrotain_eco1,die_aspect,1.33333
 chevrotain_eco1,excepted_endpoints,19350
 chevrotain_eco1,exceptions,8
-chevrotain_eco1,hold_slack_ns,0.052943
+chevrotain_eco1,hold_slack_ns,0.052944
 chevrotain_eco1,max_delays_ns,24
 chevrotain_eco1,period_ns,8.333
 chevrotain_eco1,power_mw,34.5567
-chevrotain_eco1,setup_slack_ns,0.122001
+chevrotain_eco1,setup_slack_ns,0.121999
 chevrotain_eco1,synth_cells,152673
 chevrotain_eco1,timed_endpoints,60702
-chevrotain_eco1,wire_length_um,4.88764e+06
+chevrotain_eco1,wire_length_um,4.88768e+06
