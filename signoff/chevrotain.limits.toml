@@ -30,9 +30,10 @@ modes          = ["func"]
 period_ns      = 16.666
 uncertainty_ns = [0.05, 0.25]
 
+# The tester clocks both the shift and the capture cycles of scan at 25 MHz.
 [[timing.clock]]
 name           = "*"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
 
