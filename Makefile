@@ -268,15 +268,13 @@ ECO1_PATCHES := $(addprefix eco/eco1/,specification.patch rtl.patch model.patch 
 ECO1_SOURCES := rtl flow constraints doc model tb tests design.json
 ECO1_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO1)
 
-# The stages of change 1 run with the kernel's address randomization off.
-# The resizer and the incremental global route visit some cells and nets in
-# an order that follows their addresses in memory, so with randomization on
-# two builds of the same inputs routed a few nets differently, and their
-# views differed (flow/eco1_lib.tcl). The addresses also follow the
-# process's environment: r15, under another make command line, routed
-# otherwise than d1. The sessions therefore get a fixed environment; so
-# run, d5 and d6 (other checkout path, other variables) wrote the same
-# final database.
+# The stages of change 1 run with the kernel's address randomization off
+# and a fixed environment, since the addresses of the database's objects
+# follow both. The resizer and the incremental global route visit some
+# cells and nets in an order that follows those addresses, and so did the
+# patch's own sweep of dead gates until it took the nets by name: builds of
+# equal inputs in checkouts whose paths differed in length then wrote
+# different databases (flow/eco1_lib.tcl).
 ECO1_OPENROAD := env -i PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" BUILD=$(ECO1) OUTLINE=$(OUTLINE) \
                  setarch $(shell uname -m) -R $(OPENROAD)
 
@@ -492,6 +490,8 @@ signoff: gds views $(ECO1)/design.json $(ECO1)/place/scan_chains.rpt
 	$(ECO1_MAKE) scan-enable || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-clocks CHECK_DB=$(ECO1)/final/final.odb CHECK_SPEF=$(ECO1)/final/$(DESIGN).slow.spef || status=1; \
+	scripts/views_timing/run.sh --selftest $(ECO1) || status=1; \
+	scripts/views_timing/run.sh $(ECO1) || status=1; \
 	wait $$base || status=1; \
 	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; \
 	wait $$change || status=1; \

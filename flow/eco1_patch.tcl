@@ -37,16 +37,7 @@ proc net_sinks {net} {
   return $count
 }
 
-# Pins and place of every cell, and the pins of every net, as routed
-foreach inst [$block getInsts] {
-  set routed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
+eco1_record_layout
 remove_fillers
 global_route -start_incremental
 
@@ -174,11 +165,15 @@ foreach entry $eco1_ends {
 puts "eco1_patch: [llength $new_cells] cells added, $moved pins moved to them"
 
 # Gates left without a load are swept, back to the registers. Antenna
-# diodes on a swept net go with it.
+# diodes on a swept net go with it. The nets are taken in name order: a
+# sort of their Tcl handles, which spell the address, followed the length
+# of the working folder's path, and the order of the deletions decides
+# which table slots the new cells of the repairs take.
 set removed {}
 while {[llength $old_nets]} {
   set next {}
-  foreach net [lsort -unique $old_nets] {
+  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
     if {[net_sinks $net]} continue
     set driver ""
     foreach iterm [$net getITerms] {
@@ -335,23 +330,7 @@ set new_cells [concat $tap_cells $new_cells]
 global_connect
 puts "eco1_patch: $taps taps on layout nets"
 
-proc place_new_cells {} {
-  global block routed
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists routed($name)]} continue
-    if {[lindex $routed($name) 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-place_new_cells
+eco1_place_new_cells
 
 # =============================================================================
 # Repair
@@ -418,7 +397,7 @@ repair_timing -hold -hold_margin $flow(eco1_hold_margin_ns) -skip_buffer_removal
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
-place_new_cells
+eco1_place_new_cells
 flow_report_timing eco1_placed
 write_db $flow(dir)/placed.odb
 
@@ -426,55 +405,12 @@ write_db $flow(dir)/placed.odb
 # Routing
 # =============================================================================
 
-# Nets whose pins were added, removed, resized or moved are routed again.
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[lindex $routed([$inst getName]) 0] ne [[$inst getMaster] getName]
-          || [lindex $routed([$inst getName]) 1] ne [$inst getLocation]} {
-        set changed 1
-      }
-    }
-  }
-  if {$changed} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set touched [eco1_clear_touched_nets]
 set channel [open $flow(dir)/rerouted.txt w]
-puts $channel [join [lsort [dict keys $touched]] \n]
+puts $channel [join $touched \n]
 close $channel
-puts "eco1_patch: [llength [array names routed]] cells before, [llength [$block getInsts]] after, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-
-set_routing_layers -signal $flow(signal_layers) -clock $flow(signal_layers)
-set route_args [list -output_drc $flow(dir)/drc.rpt -droute_end_iter 64 -verbose 1]
-eco1_detailed_route {*}$route_args
-
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $flow(antenna_margin)
-  place_new_cells
-  global_connect
-  eco1_detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file $flow(dir)/antenna.rpt
-
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
+puts "eco1_patch: [llength [array names routed]] cells before, [llength [$block getInsts]] after, [llength $touched] nets to route again"
+eco1_route
 flow_report_design eco1_patch
 
 # Cells added, removed and resized, filler aside, for the record and the
