@@ -171,6 +171,30 @@ R-16    592 delay cells and 201 ``sg13g2_buf_1``    low       none needed, since
         the derate that they take                             take the same 5% derate as every cell
 ======  ==========================================  ========  ==============================================  ==========================
 
+The findings of the review of release 1.2 are listed in the table below.
+The run that covers each is the release run of 1.3 (r18) unless the last
+column names another.
+
+======  ==========================================  ========  ==============================================  ==========================
+ID      Failing case                                Severity  Fix                                             Covered by
+======  ==========================================  ========  ==============================================  ==========================
+R-17    change 1's routing follows the length of    medium    the patch sweeps dead gates by net name. It     y1 (29 characters) and y2
+        the checkout's path: the patch stage of               sorted the nets' Tcl handles, which spell       (63): equal final database
+        x1 (10 characters) and x2 (32) wrote                  their addresses, and the order of the           and views; before the fix
+        different databases from equal inputs,                deletions decides the table slots of the        8 and 55 characters wrote
+        so ``rebuilt`` passes only at r17's path              repairs' new cells                              different edited databases
+R-18    ``make views-check`` was not run on r17,    medium    ``make signoff`` runs the check and its         r18, ``make signoff``
+        so the Liberty models of release 1.2                  self-test on change 1's database and views
+        were never timed against its layout                   in every mode, and fails past 0.020 ns
+R-19    a bit of ``entry_free`` dropped from the    medium    RESERVED_R19
+        OR for entries 1 to 14, or ``STATUS`` bit
+        2 delayed by a cycle or two, passes the
+        bench of change 1
+R-20    change 1's patch and repair scripts         low       the layout record, the locked legalization      y1 and y2, r18
+        repeat each other's layout record,                    and the reroute with antenna repair and fill
+        locked legalization and reroute                       are procedures of ``flow/eco1_lib.tcl``
+======  ==========================================  ========  ==============================================  ==========================
+
 2 Budgets rechecked
 ===================
 
