@@ -14,6 +14,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
@@ -29,16 +33,18 @@ name   = "axil_clk"
 driver = "sg13g2_buf_8"
 
 # Scan ports are timed in func only against their clock, since the tester
-# owns them in shift.
+# owns them in shift and capture.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In both scan modes the tester drives every input within 10 ns of a clock
+# edge and strobes every output 10 ns before the next one.
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -99,8 +105,8 @@ reason = "reset ports are asynchronous and enter a two-stage synchronizer of the
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "axil_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift test_mode routes each reset port around its synchronizer"
+modes  = ["shift", "capture"]
+reason = "in scan shift and capture test_mode routes each reset port around its synchronizer, and the tester holds it high"
 
 # ------------------------------------------------------------------------------
 # Power
