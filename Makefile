@@ -388,6 +388,7 @@ ci:
 ci-flow: $(BUILD)/place/place.odb check-selftest
 	MODE=func $(OPENROAD) -log $(BUILD)/place/ci_func.log flow/ci_constraints.tcl
 	MODE=shift $(OPENROAD) -log $(BUILD)/place/ci_shift.log flow/ci_constraints.tcl
+	MODE=capture $(OPENROAD) -log $(BUILD)/place/ci_capture.log flow/ci_constraints.tcl
 	$(OPENROAD) -log $(BUILD)/place/check_floorplan.log scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.odb
 
