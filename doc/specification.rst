@@ -38,12 +38,12 @@ at the block pins, and they are timed together as related clocks.
 
 The clocks are listed in the table below.
 
-=============  ===========  ==============  ===========================================
-Clock          Function     Scan shift      Registers
-=============  ===========  ==============  ===========================================
-``clk``        8.333 ns     40 ns           everything but the register interface
-``axil_clk``   16.666 ns    40 ns           AXI4-Lite slave, request and response state
-=============  ===========  ==============  ===========================================
+=============  ===========  ==================  ===========================================
+Clock          Function     Shift and capture   Registers
+=============  ===========  ==================  ===========================================
+``clk``        8.333 ns     40 ns               everything but the register interface
+``axil_clk``   16.666 ns    40 ns               AXI4-Lite slave, request and response state
+=============  ===========  ==================  ===========================================
 
 ``axil_clk`` is exactly half the rate of ``clk``. Signals that pass between
 the domains are registered on the sending side and captured by a register of
@@ -57,7 +57,8 @@ Each domain has an active-low reset port (``rst_n`` for ``clk``,
 ``axil_rst_n`` for ``axil_clk``). The port is asynchronous. In ``func`` it is
 data to a two-stage synchronizer of its own domain, so every internal reset
 asserts and releases on a clock edge, and both clocks must run during reset.
-In ``shift`` (``test_mode`` = 1) each internal reset follows its port directly.
+In ``shift`` and ``capture`` (``test_mode`` = 1) each internal reset follows
+its port directly.
 
 The ``clk`` reset is sequenced so that the register interface never accepts a
 transfer while the logic behind it is in reset, and never misses a short
@@ -127,11 +128,61 @@ Mode      ``scan_en``  ``test_mode``  Clocks
 ========  ===========  =============  ================================================
 func      0            0              ``clk`` 120 MHz, ``axil_clk`` 60 MHz
 shift     1            1              both clock ports at 25 MHz from the tester
+capture   0            1              one edge on both clock ports, 40 ns after the
+                                      last shift edge
 ========  ===========  =============  ================================================
 
 In ``shift`` every clock gate is held open by ``scan_en``. All registers are
 scan flip-flops on eight chains, seven on ``clk`` and one on ``axil_clk``.
-The SRAM BIST ports are tied inactive in both modes.
+The SRAM BIST ports are tied inactive in every mode, and the SRAMs are on no
+chain.
+
+In ``capture`` the chains hold a loaded pattern, and the tester gives one
+rising edge on ``clk`` and ``axil_clk`` together, one 40 ns period after the
+last shift edge. With ``scan_en`` at 0 every scan flip-flop takes its
+functional input and every clock gate follows its functional enable, so a
+gate is open at the capture edge when the enable that the loaded registers
+give is 1, as it would be in ``func``. ``test_mode`` stays at 1, so both
+resets go around their synchronizers as in ``shift``. The tester holds
+``rst_n`` and ``axil_rst_n`` high through shift and capture, so that no
+register is cleared. The SRAMs take the capture edge on their clock pins
+with the enables, address and data that the loaded registers give. Their
+read data at that edge are not set by the pattern, so the registers that
+capture them hold values that the tester must not compare.
+
+The tester holds ``scan_en`` at 0 for at least 10 ns before the capture edge
+and for 10 ns after it, before it raises ``scan_en`` for the first shift
+edge. Every mode holds ``scan_en`` by case analysis, so its switching is not
+timed, and ``make scan-enable`` holds its settle time at every scan
+flip-flop and clock gate to these 10 ns instead.
+
+The port delays of both scan modes follow from the tester's timing, which
+is taken as windows of 10 ns at the block's ports, counted from the clock
+edge at the block's registers (their mean arrival) and including the chip's
+delay between its pins and the block. In each 40 ns period the tester
+changes an input only within the first 10 ns after a clock edge and holds
+it until the next edge, and it strobes every output within the last 10 ns
+before the next edge. The clocks, ``scan_en``, ``test_mode`` and the resets
+are excepted. The delays are therefore as listed below.
+
+==================  ==========  ==========  ==============================================
+Ports               Min (ns)    Max (ns)    Reason
+==================  ==========  ==========  ==============================================
+inputs              0           10          applied within 10 ns of an edge, held until
+                                            the next one
+outputs             0           10          strobed 10 ns before the next edge, changed
+                                            only after the block's own edge
+reset ports         0           0           held high by the tester, and the wire from the
+                                            pin to the clear pins bounded to 20 ns, half
+                                            a period
+==================  ==========  ==========  ==============================================
+
+A path from an input to a register, or from a register to an output, then
+has 40 - 10 - 0.25 = 29.75 ns less the register's setup time, the 0.25 ns
+being the setup uncertainty. In ``capture`` the pattern's inputs are
+applied in the window after the last shift edge and the outputs are strobed
+in the window before the capture edge, so the outputs show the loaded state
+and the capture edge takes the pattern's inputs.
 
 3 Data path
 ===========
