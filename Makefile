@@ -145,13 +145,14 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 # builds. Their rules hash those files instead of naming them, so that a
 # view never starts the flow.
 VIEWS         := $(BUILD)/views
+VIEW_MODES    := func shift capture
 VIEW_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 FINAL_FILES   := $(addprefix $(BUILD)/final/,final.odb $(DESIGN).slow.spef $(DESIGN).fast.spef $(DESIGN).gds)
 LIBERTY_VIEWS := $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib $(VIEWS)/$(DESIGN)_fast_1p32V_m40C.lib
-SDC_VIEWS     := $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
+SDC_VIEWS     := $(addprefix $(VIEWS)/$(DESIGN).,func.sdc shift.sdc capture.sdc)
 SMALL_VIEWS   := $(VIEWS)/$(DESIGN).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEWS)/$(DESIGN).scan.json
 LARGE_VIEWS   := $(addprefix $(VIEWS)/$(DESIGN),.gds .v .slow.spef .fast.spef)
-ARRIVALS      := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/arrival.$(mode).$(corner).txt))
+ARRIVALS      := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/arrival.$(mode).$(corner).txt))
 
 .PHONY: views view-files base-views views-commit views-check views-selftest
 .SECONDARY: $(ARRIVALS)
@@ -188,20 +189,24 @@ view_files_netlist  := flow/views_netlist.tcl flow/scan_stitch.tcl $(VIEW_LIBRAR
 define corner_inputs
 view_final_liberty.$(1) := final.odb $(DESIGN).$(1).spef
 view_files_liberty.$(1) := flow/views_liberty.tcl $(VIEW_LIBRARY) constraints/func.sdc
-view_final_arrival.func.$(1)  := final.odb $(DESIGN).$(1).spef
-view_files_arrival.func.$(1)  := flow/views_arrival.tcl $(VIEW_LIBRARY) constraints/func.sdc
-view_final_arrival.shift.$(1) := final.odb $(DESIGN).$(1).spef
-view_files_arrival.shift.$(1) := flow/views_arrival.tcl $(VIEW_LIBRARY) constraints/shift.sdc
+view_final_arrival.func.$(1)    := final.odb $(DESIGN).$(1).spef
+view_files_arrival.func.$(1)    := flow/views_arrival.tcl $(VIEW_LIBRARY) constraints/func.sdc
+view_final_arrival.shift.$(1)   := final.odb $(DESIGN).$(1).spef
+view_files_arrival.shift.$(1)   := flow/views_arrival.tcl $(VIEW_LIBRARY) constraints/shift.sdc
+view_final_arrival.capture.$(1) := final.odb $(DESIGN).$(1).spef
+view_files_arrival.capture.$(1) := flow/views_arrival.tcl $(VIEW_LIBRARY) constraints/capture.sdc
 endef
 $(foreach corner,slow fast,$(eval $(call corner_inputs,$(corner))))
 
-view_files_sdc.func  := flow/views_sdc.tcl constraints/func.sdc $(VIEWS)/arrival.func.slow.txt $(VIEWS)/arrival.func.fast.txt
-view_files_sdc.shift := flow/views_sdc.tcl constraints/shift.sdc $(VIEWS)/arrival.shift.slow.txt $(VIEWS)/arrival.shift.fast.txt
-view_files_ports     := $(VIEWS)/$(DESIGN).lef $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).v $(RTL) pins/$(DESIGN).pins \
-                        scripts/views_ports/run.sh scripts/views_ports/check.tcl scripts/views_ports/parse.tcl
+view_files_sdc.func    := flow/views_sdc.tcl constraints/func.sdc $(VIEWS)/arrival.func.slow.txt $(VIEWS)/arrival.func.fast.txt
+view_files_sdc.shift   := flow/views_sdc.tcl constraints/shift.sdc $(VIEWS)/arrival.shift.slow.txt $(VIEWS)/arrival.shift.fast.txt
+view_files_sdc.capture := flow/views_sdc.tcl constraints/capture.sdc $(VIEWS)/arrival.capture.slow.txt \
+                          $(VIEWS)/arrival.capture.fast.txt
+view_files_ports       := $(VIEWS)/$(DESIGN).lef $(LIBERTY_VIEWS) $(VIEWS)/$(DESIGN).v $(RTL) pins/$(DESIGN).pins \
+                          scripts/views_ports/run.sh scripts/views_ports/check.tcl scripts/views_ports/parse.tcl
 
 VIEW_HASHES := $(addprefix $(VIEWS)/inputs/,$(addsuffix .sha256,abstract netlist liberty.slow liberty.fast \
-                 $(foreach mode,func shift,arrival.$(mode).slow arrival.$(mode).fast sdc.$(mode)) ports))
+                 $(foreach mode,$(VIEW_MODES),arrival.$(mode).slow arrival.$(mode).fast sdc.$(mode)) ports))
 .SECONDARY: $(VIEW_HASHES)
 
 $(VIEWS)/inputs/%.sha256: $(VIEWS)/final.sha256 $$(view_files_$$*) FORCE

@@ -5,7 +5,7 @@
 source flow/views_lib.tcl
 
 set corner [views_env VIEW_CORNER {slow fast}]
-set mode [views_env VIEW_MODE {func shift}]
+set mode [views_env VIEW_MODE {func shift capture}]
 views_read_corner $corner
 views_read_mode $mode
 

@@ -3,8 +3,8 @@
 # =============================================================================
 
 set mode [lindex $argv 0]
-if {$mode ni {func shift}} {
-  error "usage: tclsh flow/views_sdc.tcl func|shift"
+if {$mode ni {func shift capture}} {
+  error "usage: tclsh flow/views_sdc.tcl func|shift|capture"
 }
 set design chevrotain
 set views [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/views

@@ -100,7 +100,7 @@ proc span {stats key} {
 set report {}
 set summary {}
 foreach case $cases {
-  if {![regexp {^(func|shift):(slow|fast)$} $case -> mode corner]} {
+  if {![regexp {^(func|shift|capture):(slow|fast)$} $case -> mode corner]} {
     problem "unknown case $case"
     continue
   }

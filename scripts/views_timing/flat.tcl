@@ -6,7 +6,7 @@ source flow/views_lib.tcl
 source scripts/views_timing/slacks.tcl
 
 set corner [views_env TIMING_CORNER {slow fast}]
-set mode [views_env TIMING_MODE {func shift}]
+set mode [views_env TIMING_MODE {func shift capture}]
 set constraints [views_env TIMING_CONSTRAINTS {committed handoff}]
 views_read_corner $corner
 

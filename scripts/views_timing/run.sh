@@ -29,7 +29,7 @@ for tool in openroad sta tclsh timeout; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
 declare -A liberty=([slow]=chevrotain_slow_1p08V_125C.lib [fast]=chevrotain_fast_1p32V_m40C.lib)
-for file in "${liberty[@]}" chevrotain.func.sdc chevrotain.shift.sdc; do
+for file in "${liberty[@]}" chevrotain.func.sdc chevrotain.shift.sdc chevrotain.capture.sdc; do
   [ -f "$views/$file" ] || fail "no view $views/$file"
 done
 
@@ -55,7 +55,7 @@ model() {
 
 if [ $mode = check ]; then
   cases=""
-  for timing_mode in func shift; do
+  for timing_mode in func shift capture; do
     for corner in slow fast; do
       started=$SECONDS
       flat $timing_mode $corner committed
