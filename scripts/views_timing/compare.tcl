@@ -176,10 +176,10 @@ foreach case $cases {
       $port $kind $setup $handoff_setup $model_setup $setup_difference \
       $hold $handoff_hold $model_hold $hold_difference $note]
   }
-  set line [format "%-5s %-4s  inputs setup %s, hold %s" $mode $corner [span $stats input,setup] [span $stats input,hold]]
+  set line [format "%-7s %-4s  inputs setup %s, hold %s" $mode $corner [span $stats input,setup] [span $stats input,hold]]
   lappend summary $line
-  lappend summary [format "%-5s %-4s  outputs setup %s, hold %s" $mode $corner [span $stats output,setup] [span $stats output,hold]]
-  lappend summary [format "%-5s %-4s  hand-off SDC against the committed SDC, flat: largest difference %.4f ns" \
+  lappend summary [format "%-7s %-4s  outputs setup %s, hold %s" $mode $corner [span $stats output,setup] [span $stats output,hold]]
+  lappend summary [format "%-7s %-4s  hand-off SDC against the committed SDC, flat: largest difference %.4f ns" \
     $mode $corner $resolution]
 }
 
