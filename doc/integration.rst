@@ -18,6 +18,9 @@ chip places one instance. Every view is built by ``make`` from the
 repository (section 9). The views of ``views/`` are those of release 1.2
 (commit 0a34c0c), written by its release run r17
 (``runs/r17_release_1.2.rst``), whose ``rebuilt`` check found them equal.
+``chevrotain.capture.sdc`` was added after the release, written by ``make
+views`` from the same final database, which left every other view as it
+was.
 Change 1 kept the ports, pins, outline and clock trees, so the LEF and scan
 description are those of release 1.1, and the Liberty models and hand-off
 SDC follow r17's timing. Each Liberty model is written in an OpenROAD
@@ -57,13 +60,13 @@ View                                Content
                                     ``when`` condition.
 ``chevrotain.func.sdc``             The block's constraints with every port delay
 ``chevrotain.shift.sdc``            counted from the clock edge at the block's port.
-                                    Each delay holds the registers' clock arrival at its
+``chevrotain.capture.sdc``          Each delay holds the registers' clock arrival at its
                                     corner, so the Tcl variable ``chevrotain_corner``
                                     must be ``slow`` or ``fast`` before the file is read.
                                     The files source nothing.
 ``chevrotain.scan.json``            The eight chains with their scan ports, clock,
                                     length and flip-flops from scan-in to scan-out, and
-                                    the pin values of each mode.
+                                    the pin values of ``func`` and ``shift``.
 ``chevrotain.v``                    The scan-inserted netlist without supply pins.
                                     Fillers are left out, and the antenna diodes stay,
                                     since LVS extracts them.
@@ -72,9 +75,14 @@ View                                Content
                                     corner, as the sign-off extraction scales it.
 ==================================  =====================================================
 
+Each mode is timed with its own SDC view (``chevrotain.func.sdc`` in
+``func``, ``chevrotain.shift.sdc`` in ``shift``, ``chevrotain.capture.sdc``
+in ``capture``) and with the same two Liberty models, whose reset checks
+follow ``test_mode`` as the view sets it.
+
 ``make views`` also compares the ports of the LEF, both models, the netlist,
 the RTL and the pin-order file. ``make views-check`` times both models
-under the hand-off SDC against the flat layout in both modes at both
+under the hand-off SDC against the flat layout in all three modes at both
 corners, and fails where a model reads more than 0.020 ns more slack than
 the layout at any port. ``write_timing_model`` sets the SDC's derates aside
 while it times the block, so the values it writes are rewritten from the
@@ -83,7 +91,10 @@ layout's own derated paths. Output arcs are fitted at the SDC's load of
 On the release database (r14, ``make views-check``) no port reads more
 than 0.003 ns more slack through the slow model, nor 0.002 ns through the
 fast model, in either mode (the committed models of release 1.0 read
-0.323 ns and 0.114 ns on r11).
+0.323 ns and 0.114 ns on r11). On change 1's final database of release 1.2,
+``make views-check`` read at most 0.0021 ns more setup slack through the
+models (``m_axis_report_tready``) and 0.0008 ns more hold slack
+(``frame_time[13]``), in each of the three modes at both corners.
 
 3 Pins
 ======
@@ -134,7 +145,9 @@ recorded in ``runs/r14_release_1.1.rst``.
 ========
 
 Each domain has an active-low reset port. In ``func`` each port is data to a
-two-stage synchronizer of its domain. ``rst_n`` must be held low for at least
+two-stage synchronizer of its domain. In ``shift`` and ``capture``
+``test_mode`` takes each port around its synchronizer to the clear pins of
+its domain. ``rst_n`` must be held low for at least
 16 ``clk`` cycles at power-up, and ``axil_rst_n`` for two ``axil_clk``
 cycles. After a ``clk`` reset the log writer clears all 512 records in 512
 cycles, and log reads wait for it. A ``clk`` reset alone first drops the
@@ -149,26 +162,59 @@ The block has eight chains of scan flip-flops: seven on ``clk`` of 1,367 or
 1,368 flip-flops and one on ``axil_clk`` of 110, 9,684 in all. The pin values
 of each mode are listed below.
 
-==========  ===========  =============  ======================================
-Mode        ``scan_en``  ``test_mode``  Use
-==========  ===========  =============  ======================================
-``func``    0            0              normal operation
-``shift``   1            1              chains shift at 25 MHz on both clocks
-==========  ===========  =============  ======================================
+===========  ===========  =============  ======================================
+Mode         ``scan_en``  ``test_mode``  Use
+===========  ===========  =============  ======================================
+``func``     0            0              normal operation
+``shift``    1            1              chains shift at 25 MHz on both clocks
+``capture``  0            1              one edge on both clocks, 40 ns after
+                                         the last shift edge
+===========  ===========  =============  ======================================
 
-Only these two modes are constrained and signed off. A capture cycle with
-``scan_en`` at 0 and ``test_mode`` at 1 is not timed by the block.
+All three modes are constrained and signed off, each with its own SDC view
+(section 2). In ``capture`` every scan flip-flop takes its functional input
+and every clock gate follows its functional enable, so a gate passes the
+capture edge when the loaded registers set its enable. ``test_mode`` takes
+both resets around their synchronizers as in ``shift``, and the tester must
+hold ``rst_n`` and ``axil_rst_n`` high through shift and capture. The
+tester's edges on ``clk`` and ``axil_clk`` must be aligned at the block's
+pins, and the capture edge must follow the last shift edge by at least
+40 ns. The tester applies inputs within 10 ns after an edge and strobes
+outputs within the last 10 ns before the next one (specification, section
+2.3).
 
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain ``n``, and
 ``chevrotain.scan.json`` gives the order. The SRAMs' BIST ports are tied
-inactive, and the SRAMs are not on any chain.
+inactive, and the SRAMs are not on any chain. In ``capture`` the SRAMs take
+the capture edge with the enables, address and data that the loaded
+registers give, so the registers that capture their read data hold values
+that a pattern must not compare.
+
+The worst ``capture`` slacks of the base's final database and of change
+1's, from ``signoff run --only timing`` with each configuration, are listed
+below.
+The register paths are those of ``func`` on a 40 ns period, so setup is
+bound by the reset wire from ``rst_n`` to the clear pin of
+``u_context.entry[366]`` within its 20 ns, and hold equals that of
+``func``. The worst hold paths run from ``log_low_write_data[11]`` into
+``u_log_low`` at the slow corner and from ``u_log_writer.g_queue[1].word[17]``
+to ``m_axis_report_tdata[17]`` at the fast corner.
+
+========================  ======  ==========  =========
+Database                  Corner  Setup (ns)  Hold (ns)
+========================  ======  ==========  =========
+base (release 1.1)        slow    +14.416     +0.225
+\                         fast    +17.830     +0.063
+change 1 (release 1.2)    slow    +14.388     +0.224
+\                         fast    +17.821     +0.053
+========================  ======  ==========  =========
 
 ``scan_en`` drives the scan enable pin of all 9,684 scan flip-flops and
 432 clock gates through a buffer tree of five levels of fanout eight
 (``flow/scan_enable.tcl``), built again over the gate clones once the
 clock tree is built, which replaces the chain of 75 buffers that the
 timing-driven placement strung across the die in release 1.0. Later
-repairs add buffers on some long branches, up to 15 on a path in r14. Neither mode
+repairs add buffers on some long branches, up to 15 on a path in r14. No mode
 times it switching, so ``make scan-enable`` measures its settle time at the
 slow corner in ``shift``, from an edge at the block's port, and fails where
 a pin settles later than the tester's hold. The figures are given below.
