@@ -177,9 +177,10 @@ reset ports         0           0           held high by the tester, and the wir
                                             a period
 ==================  ==========  ==========  ==============================================
 
-A path from an input to a register, or from a register to an output, then
-has 40 - 10 - 0.25 = 29.75 ns less the register's setup time, the 0.25 ns
-being the setup uncertainty. In ``capture`` the pattern's inputs are
+An input path then has 40 - 10 - 0.25 = 29.75 ns to reach its register,
+less the register's setup time, and an output path has the same 29.75 ns
+from its register's clock edge to the port, where 0.25 ns is the setup
+uncertainty. In ``capture`` the pattern's inputs are
 applied in the window after the last shift edge and the outputs are strobed
 in the window before the capture edge, so the outputs show the loaded state
 and the capture edge takes the pattern's inputs.
