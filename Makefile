@@ -184,7 +184,7 @@ VIEW_LIBRARY := flow/views_lib.tcl flow/settings.tcl
 view_final_abstract := final.odb
 view_files_abstract := flow/views_abstract.tcl $(VIEW_LIBRARY)
 view_final_netlist  := final.odb
-view_files_netlist  := flow/views_netlist.tcl flow/scan_stitch.tcl $(VIEW_LIBRARY) $(SDC)
+view_files_netlist  := flow/views_netlist.tcl flow/scan_stitch.tcl $(VIEW_LIBRARY) $(SDC) constraints/capture.sdc
 
 define corner_inputs
 view_final_liberty.$(1) := final.odb $(DESIGN).$(1).spef

@@ -207,11 +207,14 @@ proc mode_settings {file} {
 
 lassign [mode_settings constraints/func.sdc] func_pins func_periods
 lassign [mode_settings constraints/shift.sdc] shift_pins shift_periods
+lassign [mode_settings constraints/capture.sdc] capture_pins capture_periods
 
-# test_mode takes the reset ports around their synchronizers in shift, so
-# both must be held inactive while the chains shift.
+# test_mode takes the reset ports around their synchronizers in shift and
+# capture, so both must be held inactive while the chains shift and capture.
 dict set shift_pins rst_n 1
 dict set shift_pins axil_rst_n 1
+dict set capture_pins rst_n 1
+dict set capture_pins axil_rst_n 1
 
 # =============================================================================
 # Description
@@ -232,7 +235,8 @@ append json "  \"netlist\": \"$flow(design).v\",\n"
 append json "  \"names\": \"instance names of the netlist, without the escape of its identifiers\",\n"
 append json "  \"modes\": \{\n"
 append json "    \"func\": \{\"constraints\": \"constraints/func.sdc\", \"pins\": [json_object $func_pins], \"periods_ns\": [json_object $func_periods]\},\n"
-append json "    \"shift\": \{\"constraints\": \"constraints/shift.sdc\", \"pins\": [json_object $shift_pins], \"periods_ns\": [json_object $shift_periods]\}\n"
+append json "    \"shift\": \{\"constraints\": \"constraints/shift.sdc\", \"pins\": [json_object $shift_pins], \"periods_ns\": [json_object $shift_periods]\},\n"
+append json "    \"capture\": \{\"constraints\": \"constraints/capture.sdc\", \"pins\": [json_object $capture_pins], \"periods_ns\": [json_object $capture_periods]\}\n"
 append json "  \},\n"
 append json "  \"chains\": \[\n"
 set entries {}
