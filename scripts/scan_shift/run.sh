@@ -30,16 +30,7 @@ fail() {
 for tool in openroad iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v
-        $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-        $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-        $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-for model in $models; do
-  [ -f "$model" ] || fail "no model $model"
-done
+source scripts/scan_models.sh
 
 # Chains are stitched at placement, so a later stage keeps their report.
 database=$folder/$stage/$stage.odb
@@ -75,16 +66,7 @@ done < "$report"
 # Cell models
 # =============================================================================
 
-# Every register output gets one unit of delay. With zero-delay models, a
-# register behind a clock gate samples its neighbour's new Q in the same time
-# step and the chain loses bits.
-sed -E 's/^(\s*)(buf|not)(\s*)\((Q|Q_N),/\1\2 #1\3(\4,/' \
-  "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell_unit_delay.v"
-grep -q "buf #1 (Q, " "$out/sg13g2_stdcell_unit_delay.v" || fail "no register output found in the cell models"
-simulation_models="$out/sg13g2_stdcell_unit_delay.v $cells/sg13g2_udp.v
-  $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-  $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+scan_models "$out"
 
 # =============================================================================
 # Simulation
@@ -113,9 +95,7 @@ simulate() {
 
 if [ $mode = check ]; then
   netlist=$out/chevrotain_scan.v
-  SCAN_DB=$database SCAN_NETLIST=$netlist \
-    openroad -no_init -no_splash -exit -threads 2 scripts/scan_shift/write_netlist.tcl \
-    > "$out/write_netlist.log" 2>&1 || fail "netlist not written, see $out/write_netlist.log"
+  scan_netlist "$database" "$netlist" "$out/write_netlist.log"
   passed=0
   failed=0
 
