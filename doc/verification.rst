@@ -300,16 +300,17 @@ in four-state and gate-level simulation.
 9 Own checks
 ============
 
-Three short scripts cover what the sign-off command does not simulate: a
+Four short scripts cover what the sign-off command does not simulate: a
 four-state run of the RTL through the power-up reset, a scan shift through
-every chain of the placed netlist, and a unit bench of the context register
-file. Each prints one ``PASS`` or
+every chain of the placed netlist, a capture of scan patterns through the
+same chains, and a unit bench of the context register file. Each prints one
+``PASS`` or
 ``FAIL`` line a check and closes with ``N passed, N failed``. It exits
 non-zero on a failure, and also when a tool, a model, a file or a report is
 missing, when a compile or a run fails, or when the output lacks a result.
 Each has a self-test that runs the same check on a bad input and passes only
 when the check fails there. Scratch files go to ``build/four_state``,
-``build/scan_shift`` and ``build/context``.
+``build/scan_shift``, ``build/scan_capture`` and ``build/context``.
 
 The commands, from the project root, are listed below.
 
@@ -323,6 +324,12 @@ Command                                             Run
                                                     ``place`` unless given)
 ``scripts/scan_shift/run.sh --selftest FOLDER``     the same shift with one flip-flop dropped
                                                     from chain 7
+``scripts/scan_capture/run.sh FOLDER [STAGE]``      capture patterns through the chains of the
+                                                    netlist of ``FOLDER/STAGE/STAGE.odb``
+                                                    (``STAGE`` is ``final`` unless given)
+``scripts/scan_capture/run.sh --selftest FOLDER``   the same run with two flip-flops swapped in
+                                                    the scan description, and with one
+                                                    flip-flop's capture blocked
 ``tests/context/run.sh [FOLDER]``                   unit bench of the context register file, and
                                                     the same bench with two writes on one entry
 ``tests/context/run.sh --selftest [FOLDER]``        the bench on two broken copies of the file:
@@ -463,7 +470,8 @@ and the W1 client still sees its grant.
 ----------
 
 The scan shift run judges the chains in ``shift`` alone. It does not load a
-pattern in capture or check the reset ports in ``shift``, and since both
+pattern in capture, which the capture run of section 9.5 does, or check the
+reset ports in ``shift``, and since both
 clocks run together it does not show on which clock each chain shifts. On
 the placed database the netlist has no clock tree, and a later stage is
 checked by giving its name as ``STAGE``. The four-state run judges the
@@ -476,6 +484,98 @@ The context bench simulates two states without delays, so unknown values
 are not judged. Its random traffic keeps W0 away from entries with a W1
 request pending instead of modelling which unit owns each entry, and it
 does not cover requests during reset or ``scan_en`` high.
+
+9.5 Scan capture run
+--------------------
+
+The script writes the netlist of the database as the shift run does and
+takes the chain order from the scan description, ``views/chevrotain.scan.json``
+unless ``SCAN_DESCRIPTION`` names another file. The description is the one by
+which the tester loads and unloads patterns, and the run judges it against
+each database. It has not changed since the views of run r11, and both final
+databases hold its chains, because change 1 adds no flip-flop and keeps the
+chains stitched at placement. ``scripts/scan_capture/write_flops.py`` turns it
+into tables for the bench. It fails when a scan flip-flop of the netlist is
+missing from the description or stands in it twice, when a name of the
+description is not a scan flip-flop of the netlist, when a chain is
+inverting, and when the netlist contains a latch other than the clock gates.
+The netlist has no lockup latch.
+
+The bench ``scripts/scan_capture/scan_capture_tb.sv`` simulates two copies of
+the netlist in Icarus with the cell models of the shift run. Both have
+``test_mode`` at 1, both reset ports at 1, so that every reset is inactive,
+and the same values on the other inputs. The loaded copy takes each pattern
+through ``scan_in`` at 25 MHz with ``scan_en`` at 1. ``scan_en`` then falls
+for 20 ns before and after one rising edge on both clocks, and the chains are
+unloaded through ``scan_out`` while the next pattern is loaded. In the
+reference copy, the pattern bit of each flip-flop is forced at the input of
+its storage element and taken on one edge with ``scan_en`` at 1, so that every
+clock gate passes it. ``scan_en`` then falls and one capture edge follows. In
+both copies each clock gate's latch follows the functional enable that the
+pattern gives while the clocks are low.
+
+The SRAMs are on no chain, and their read data at the capture edge follow the
+accesses made during the shift. The read register of each SRAM model in the
+reference is therefore set to that of the loaded copy before the capture
+edges. The first load starts from unknown flip-flops and writes unknown words
+into the SRAMs, so the bench sets every word and read register of the loaded
+copy's SRAMs to pseudo-random values once the first pattern is in the chains.
+
+Two checks are made for each pattern. Before the capture edge every
+flip-flop of the loaded copy must hold its pattern bit, found by its name in
+the description (``load``). After the unload every flip-flop's bit must equal
+the value of the reference exactly (``pattern``), and an unknown value of the
+reference counts as a mismatch. The patterns are listed below. Random bits
+come from a 32-bit xorshift generator seeded from the pattern number, so every
+run repeats them.
+
+==========  ==============  ========================================================
+Pattern     Flip-flops      Other inputs (not clocks, resets, ``scan_en``, ``test_mode``)
+==========  ==============  ========================================================
+random 0    pseudo-random   pseudo-random, from the same generator
+random 1    pseudo-random   pseudo-random, from the same generator
+random 2    pseudo-random   pseudo-random, from the same generator
+zeros       0               0
+ones        1               1
+==========  ==============  ========================================================
+
+The results on the release 1.2 databases of run r17 (``run.sh build final``
+and ``run.sh build/eco1 final``) are given below. A flip-flop is counted as
+changed when its captured value differs from its pattern bit. No value of the
+reference and no SRAM read bit was unknown.
+
+==================  ==========  ========  ==========  ===========================  ==========
+Database            Flip-flops  Patterns  Mismatches  Changed by capture           Time
+==================  ==========  ========  ==========  ===========================  ==========
+base (1.1)          9,684       5         BASE_MISMATCHES           CHANGED                      BASE_TIME
+change 1 (1.2)      9,684       5         0           CHANGED                      394 s
+==================  ==========  ========  ==========  ===========================  ==========
+
+The self-test runs two patterns on each of two bad inputs side by side. The
+first is a copy of the description, written by
+``tests/cases/scan_capture_bad/swap_order.py``, in which positions 1029 and
+1030 of chain 0 (``spine_frame_time[30]`` and ``u_spine.stage_frame_time[83]``)
+are swapped. It must fail the load at exactly these two flip-flops and fail
+the capture. The second is a netlist written by
+``tests/cases/scan_capture_bad/block_capture.tcl``, in which the D input of
+``s_axil_wready`` joins its own Q, simulated as the loaded copy beside an
+unchanged reference. It must pass the load and fail the capture at that
+flip-flop alone. Each of the named flip-flops changes on the capture edge of
+both patterns. On the base database the swap gave 4 mismatches in random 1
+and none in random 0, whose bits at the two positions are equal, and the
+blocked flip-flop was the only mismatch of both patterns.
+
+Both copies are the same netlist, so the run does not see a fault of the
+netlist's own logic. It shows that a pattern loaded by the description,
+captured and unloaded gives what that logic gives from the pattern, through
+the clock gates, the SRAM read data and the reset bypass. A swap of two
+flip-flops that keep their bits through the capture is not seen by the
+capture compare, because each bit returns to the position at which it was
+loaded. A swap of positions 50 and 51 of chain 2 failed the load and passed
+the capture in this way, so the load check must stay. It reads the
+flip-flops directly, which a tester cannot. Outputs are not compared, the
+capture is not timed, only one capture edge is given, the reset ports stay
+inactive and the SRAM contents are set by the bench.
 
 10 Coverage and mutants
 =======================
