@@ -15,7 +15,7 @@
 #   Clock     Corner Reference pin                                   Early     Late
 #   axil_clk  slow   u_axil.write_data[5]$_DFF_PN0_/CLK             1.7157   1.8963
 #   axil_clk  fast   u_axil.write_word[0]$_DFF_PN0_/CLK             0.7198   0.7955
-#   clk       slow   u_correlator.g_pair[1].u_lane.product_qs[37]$_DFF_PN0_/CLK   1.6828   1.8599
+#   clk       slow   u_mer.u_reader.receive_left[0]$_DFFE_PN0P_/CLK   1.6828   1.8599
 #   clk       fast   m_axis_report_tdata[33]$_DFF_PN0_/CLK          0.7274   0.8040
 #
 # Name the corner (slow or fast) in chevrotain_corner before this file is read.
