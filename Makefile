@@ -492,6 +492,9 @@ signoff: gds views $(ECO1)/design.json $(ECO1)/place/scan_chains.rpt
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
 	scripts/scan_shift/run.sh $(ECO1) final || status=1; \
+	scripts/scan_capture/run.sh --selftest $(BUILD) || status=1; \
+	scripts/scan_capture/run.sh $(BUILD) final || status=1; \
+	scripts/scan_capture/run.sh $(ECO1) final || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(ECO1_MAKE) scan-enable || status=1; \
 	$(MAKE) check-clocks || status=1; \
