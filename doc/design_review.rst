@@ -172,8 +172,8 @@ R-16    592 delay cells and 201 ``sg13g2_buf_1``    low       none needed, since
 ======  ==========================================  ========  ==============================================  ==========================
 
 The findings of the review of release 1.2 are listed in the table below.
-The run that covers each is the release run of 1.3 (r18) unless the last
-column names another.
+The last column names the runs that cover each. r18 is the release run of
+1.3, which has not yet been made.
 
 ======  ==========================================  ========  ==============================================  ==========================
 ID      Failing case                                Severity  Fix                                             Covered by
@@ -183,13 +183,13 @@ R-17    change 1's routing follows the length of    medium    the patch sweeps d
         x1 (10 characters) and x2 (32) wrote                  their addresses, and the order of the           and views; before the fix
         different databases from equal inputs,                deletions decides the table slots of the        8 and 55 characters wrote
         so ``rebuilt`` passes only at r17's path              repairs' new cells                              different edited databases
-R-18    ``make views-check`` was not run on r17,    medium    ``make signoff`` runs the check and its         r18, ``make signoff``
-        so the Liberty models of release 1.2                  self-test on change 1's database and views
-        were never timed against its layout                   in every mode, and fails past 0.020 ns
-R-19    a bit of ``entry_free`` dropped from the    medium    RESERVED_R19
-        OR for entries 1 to 14, or ``STATUS`` bit
-        2 delayed by a cycle or two, passes the
-        bench of change 1
+R-18    ``make views-check`` was not run on r17,    medium    ``make signoff`` runs the check and its         ``make views-check`` on
+        so the Liberty models of release 1.2                  self-test on change 1's database and views      r17's database (at most
+        were never timed against its layout                   in every mode, and fails past 0.020 ns          0.0021 ns), then r18
+R-19    a bit of ``entry_free`` dropped from the    medium    open: cases with each entry alone in flight     not yet covered (pending
+        OR for entries 1 to 14, or ``STATUS`` bit             and writes on both sides of the edge where      rows ``eco1-status-``
+        2 delayed by a cycle or two, passes the               bit 2 falls are not yet part of the bench       ``entries`` and ``eco1-``
+        bench of change 1                                                                                     ``first-cycle``)
 R-20    change 1's patch and repair scripts         low       the layout record, the locked legalization      y1 and y2, r18
         repeat each other's layout record,                    and the reroute with antenna repair and fill
         locked legalization and reroute                       are procedures of ``flow/eco1_lib.tcl``

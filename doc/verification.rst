@@ -539,17 +539,18 @@ zeros       0               0
 ones        1               1
 ==========  ==============  ========================================================
 
-The results on the release 1.2 databases of run r17 (``run.sh build final``
-and ``run.sh build/eco1 final``) are given below. A flip-flop is counted as
-changed when its captured value differs from its pattern bit. No value of the
-reference and no SRAM read bit was unknown.
+The results on the base's final database, which r17 and y1 share, and on
+change 1's final database of y1 (``runs/y1_y2_change1_paths.rst``) are given
+below. A flip-flop is counted as changed when its captured value differs
+from its pattern bit. No value of the reference and no SRAM read bit was
+unknown. The databases of r17 gave the same counts.
 
-==================  ==========  ========  ==========  ===========================  ==========
-Database            Flip-flops  Patterns  Mismatches  Changed by capture           Time
-==================  ==========  ========  ==========  ===========================  ==========
-base (1.1)          9,684       5         BASE_MISMATCHES           CHANGED                      BASE_TIME
-change 1 (1.2)      9,684       5         0           CHANGED                      394 s
-==================  ==========  ========  ==========  ===========================  ==========
+==================  ==========  ========  ==========  ======================  ==========
+Database            Flip-flops  Patterns  Mismatches  Changed by capture      Time
+==================  ==========  ========  ==========  ======================  ==========
+base (1.1)          9,684       5         0           19 to 2,052             312 s
+change 1 (y1)       9,684       5         0           19 to 2,052             294 s
+==================  ==========  ========  ==========  ======================  ==========
 
 The self-test runs two patterns on each of two bad inputs side by side. The
 first is a copy of the description, written by

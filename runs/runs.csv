@@ -53,3 +53,4 @@ e5,change 1 final,frozen 2368.80 x 1769.04,0.080,0.000,0.063,,,,,,e1_e6_change1.
 e6,change 1 final,frozen 2368.80 x 1769.04,0.116,0.000,0.063,,0,,1448700,58,e1_e6_change1.rst
 r17,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,,1445440,58,r17_release_1.2.rst
 r17,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,r17_release_1.2.rst
+y1,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,y1_y2_change1_paths.rst
