@@ -15,15 +15,15 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of release 1.2
-(commit 0a34c0c), written by its release run r17
-(``runs/r17_release_1.2.rst``), whose ``rebuilt`` check found them equal.
-``chevrotain.capture.sdc`` was added after the release, written by ``make
-views`` from the same final database, which left every other view as it
-was.
-Change 1 kept the ports, pins, outline and clock trees, so the LEF and scan
-description are those of release 1.1, and the Liberty models and hand-off
-SDC follow r17's timing. Each Liberty model is written in an OpenROAD
+repository (section 9). The views of ``views/`` are those of change 1's final database of run y1
+(``runs/y1_y2_change1_paths.rst``), which a second build at another
+checkout path repeated byte for byte. They have not yet been through a
+release run. Release 1.2 (commit 0a34c0c) carries the views of its release
+run r17, which differ from y1's only in Liberty values (up to 2.88 ps slow, 0.81 ps fast) and the
+reference register named in the SDC views. Change 1 kept the ports, pins,
+outline and clock trees, so the LEF is that of release 1.1, and the scan
+description differs from it only by the pin values of the capture mode.
+Each Liberty model is written in an OpenROAD
 session with only its own corner loaded. Figures below name their run.
 
 2 Views
