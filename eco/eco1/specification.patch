@@ -51,7 +51,29 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ========================  ======================================================================
  
  A register write takes effect in ``clk`` before its answer is given, so a
-@@ -201,9 +208,12 @@
+@@ -143,7 +150,20 @@
+ and one read. A request crosses to ``clk`` as a level and is answered by a
+ level (specification section 4.2). A register access is answered in the
+ fourth ``axil_clk`` cycle after its address is taken and a plan access in the
+-sixth, when nothing is in the way.
++sixth, when nothing is in the way. A register access then executes in the
++``clk`` cycle that begins at the second ``axil_clk`` edge after the edge that
++takes its address, and a write's data must have been taken by that edge too.
++A read returns the register as it is in that cycle.
++
++``STATUS`` bit 2 falls at a ``clk`` edge, given in specification section 3.3.
++The first ``axil_clk`` edge at or after that ``clk`` edge is the boundary of
++the waveform table. A ``STATUS`` read that executes in the ``clk`` cycle that
++begins at the boundary returns bit 2 as 0, and a legal waveform write that
++executes there with run at 0 is accepted. An access that executes in the cycle
++that begins at the ``axil_clk`` edge before the boundary still sees bit 2 as
++1, so such a write is refused. With nothing in the way, the write whose address
++is taken two ``axil_clk`` edges before the boundary is therefore the first one
++accepted, and the write taken three edges before it is the last one refused.
+ 
+ 3 Streams
+ =========
+@@ -201,9 +221,12 @@
                                                                                     changes nothing while run is 1
  Waveform table                  write with a length over 640, below 80 or odd,     refused with SLVERR, entry unchanged
                                  or modulation 3
@@ -83,7 +105,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  The walk reads, decodes and compares one entry at a time. The held entry is
  compared in every cycle, against ``frame_time`` as it was at the port five
  cycles earlier, together with the symbol counters of that port cycle. The
-@@ -283,6 +289,14 @@
+@@ -283,6 +289,20 @@
  was. The 640-symbol limit follows from the log latency and the ring depth,
  as derived in :doc:`signal_processing`, section 9.
  
@@ -91,7 +113,13 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +in flight, so the table is written only while the block is idle. A write
 +while run is 1, or while any context entry is not FREE, is refused with
 +SLVERR and leaves the entry as it was. ``STATUS`` bit 2 is the OR of all
-+entries that are not FREE. The walk stops two cycles after run falls, and a
++entries that are not FREE, formed from their state fields with no register
++in between. It therefore falls at the ``clk`` edge that ends the MER unit's
++W1 write of the last such entry, the edge after the one at which that
++burst's result is transferred (section 4.1). The log writer writes the burst's record in
++the ``clk`` cycle that begins two edges after the falling edge of bit 2, so
++with an empty report queue the report is first offered in the cycle that
++begins three edges after it. The walk stops two cycles after run falls, and a
 +burst allocated in those cycles shows in bit 2 before any later request
 +executes, since one request takes more than four ``clk`` cycles to cross.
 +
