@@ -353,6 +353,12 @@ check-eco1-counters: $(ECO1)/source/design.json
 	cd $(ECO1)/source && bash tests/counters/run.sh --selftest --rtl $(CURDIR)/rtl $(abspath $(ECO1))/counters_selftest
 	cd $(ECO1)/source && bash tests/counters/run.sh $(abspath $(ECO1))/counters
 
+# The bench's checks of STATUS bit 2 on a copy of the patched RTL whose bit 2
+# is late, early or blind to one entry
+.PHONY: check-eco1-status
+check-eco1-status: $(ECO1)/source/design.json
+	cd $(ECO1)/source && bash tests/status_selftest.sh $(abspath $(ECO1))/status_selftest
+
 # Layout picture of change 1 with its added and resized cells marked
 $(ECO1)/final/eco1.png: $(ECO1)/final/final.odb
 	BUILD=$(ECO1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/eco1_image.tcl
@@ -375,6 +381,7 @@ ci:
 	$(MAKE) $(ECO1)/design.json
 	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) check-eco1-counters
+	$(MAKE) check-eco1-status
 	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_OUT=$(ECO1)/four_state scripts/four_state/run.sh
 	tests/measurement_targets_selftest.sh
 	scripts/four_state/run.sh --selftest
