@@ -58,8 +58,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -sixth, when nothing is in the way.
 +sixth, when nothing is in the way. A register access then executes in the
 +``clk`` cycle that begins at the second ``axil_clk`` edge after the edge that
-+takes its address, and a write's data must have been taken by that edge too.
-+A read returns the register as it is in that cycle.
++takes its address, or for a write the later of its address and its data. A
++read returns the register as it is in that cycle.
 +
 +``STATUS`` bit 2 falls at a ``clk`` edge, given in specification section 3.3.
 +The first ``axil_clk`` edge at or after that ``clk`` edge is the boundary of
