@@ -496,6 +496,7 @@ signoff: gds views $(ECO1)/design.json $(ECO1)/place/scan_chains.rpt
 	$(MAKE) check-context || status=1; \
 	$(MAKE) check-mer-power || status=1; \
 	$(MAKE) check-eco1-counters || status=1; \
+	$(MAKE) check-eco1-status || status=1; \
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
 	scripts/scan_shift/run.sh $(ECO1) final || status=1; \

@@ -186,10 +186,11 @@ R-17    change 1's routing follows the length of    medium    the patch sweeps d
 R-18    ``make views-check`` was not run on r17,    medium    ``make signoff`` runs the check and its         ``make views-check`` on
         so the Liberty models of release 1.2                  self-test on change 1's database and views      r17's database (at most
         were never timed against its layout                   in every mode, and fails past 0.020 ns          0.0021 ns), then r18
-R-19    a bit of ``entry_free`` dropped from the    medium    open: cases with each entry alone in flight     not yet covered (pending
-        OR for entries 1 to 14, or ``STATUS`` bit             and writes on both sides of the edge where      rows ``eco1-status-``
-        2 delayed by a cycle or two, passes the               bit 2 falls are not yet part of the bench       ``entries`` and ``eco1-``
-        bench of change 1                                                                                     ``first-cycle``)
+R-19    a bit of ``entry_free`` dropped from the    medium    ``limits_alone`` reads ``STATUS`` with each     ``limits_alone``,
+        OR for entries 1 to 14, or ``STATUS`` bit             of the 16 entries alone in flight, and          ``limits_edge`` and ``make
+        2 delayed by a cycle or two, passes the               ``limits_edge`` writes in the last refused      check-eco1-status`` (20 of
+        bench of change 1                                     and first accepted ``clk`` cycle around the     20 faults caught); mutant
+                                                              edge where bit 2 falls (specification, 3.3)     draw 27 of 30
 R-20    change 1's patch and repair scripts         low       the layout record, the locked legalization      y1 and y2, r18
         repeat each other's layout record,                    and the reroute with antenna repair and fill
         locked legalization and reroute                       are procedures of ``flow/eco1_lib.tcl``

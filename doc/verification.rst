@@ -552,6 +552,8 @@ base (1.1)          9,684       5         0           19 to 2,052             31
 change 1 (y1)       9,684       5         0           19 to 2,052             294 s
 ==================  ==========  ========  ==========  ======================  ==========
 
+``make signoff`` runs the check and its self-test on both final databases.
+
 The self-test runs two patterns on each of two bad inputs side by side. The
 first is a copy of the description, written by
 ``tests/cases/scan_capture_bad/swap_order.py``, in which positions 1029 and
@@ -583,14 +585,15 @@ inactive and the SRAM contents are set by the bench.
 
 The sign-off command measures line and branch coverage over all runs, and
 draws mutants of the RTL, 30 over all modules and 20 in control logic, each
-of which some run must catch. The figures of the last runs are listed below.
+of which some run must catch. The figures of the base's sign-off in run r17
+are listed below.
 
 =====================  ============================  ==========
 Measure                Result                        Bar
 =====================  ============================  ==========
-Lines                  99.3 % (2,401 of 2,419)       90 %
-Branches               98.5 % (1,045 of 1,061)       90 %
-Mutants, all           27 of 30 caught               26
+Lines                  99.13 %                       90 %
+Branches               98.22 %                       90 %
+Mutants, all           26 of 30 caught               26
 Mutants, control       19 of 20 caught               14
 =====================  ============================  ==========
 
