@@ -173,24 +173,27 @@ R-16    592 delay cells and 201 ``sg13g2_buf_1``    low       none needed, since
 
 The findings of the review of release 1.2 are listed in the table below.
 The last column names the runs that cover each. r18 is the release run of
-1.3, which has not yet been made.
+1.3 (``runs/r18_release_1.3.rst``), which passed on both configurations.
 
 ======  ==========================================  ========  ==============================================  ==========================
 ID      Failing case                                Severity  Fix                                             Covered by
 ======  ==========================================  ========  ==============================================  ==========================
-R-17    change 1's routing follows the length of    medium    the patch sweeps dead gates by net name. It     y1 (29 characters) and y2
-        the checkout's path: the patch stage of               sorted the nets' Tcl handles, which spell       (63): equal final database
-        x1 (10 characters) and x2 (32) wrote                  their addresses, and the order of the           and views; before the fix
-        different databases from equal inputs,                deletions decides the table slots of the        8 and 55 characters wrote
-        so ``rebuilt`` passes only at r17's path              repairs' new cells                              different edited databases
+R-17    change 1's routing follows the length of    medium    the patch sweeps dead gates by net name. It     y1 (29 characters), r18
+        the checkout's path: the patch stage of               sorted the nets' Tcl handles, which spell       (45) and y2 (63): equal
+        x1 (10 characters) and x2 (32) wrote                  their addresses, and the order of the           final database and views;
+        different databases from equal inputs,                deletions decides the table slots of the        before the fix 8 and 55
+        so ``rebuilt`` passes only at r17's path              repairs' new cells                              characters wrote different
+                                                                                                              edited databases
 R-18    ``make views-check`` was not run on r17,    medium    ``make signoff`` runs the check and its         ``make views-check`` on
         so the Liberty models of release 1.2                  self-test on change 1's database and views      r17's database (at most
-        were never timed against its layout                   in every mode, and fails past 0.020 ns          0.0021 ns), then r18
+        were never timed against its layout                   in every mode, and fails past 0.020 ns          0.0021 ns); r18, at most
+                                                                                                              0.0022 ns
 R-19    a bit of ``entry_free`` dropped from the    medium    ``limits_alone`` reads ``STATUS`` with each     ``limits_alone``,
         OR for entries 1 to 14, or ``STATUS`` bit             of the 16 entries alone in flight, and          ``limits_edge`` and ``make
         2 delayed by a cycle or two, passes the               ``limits_edge`` writes in the last refused      check-eco1-status`` (20 of
         bench of change 1                                     and first accepted ``clk`` cycle around the     20 faults caught); mutant
-                                                              edge where bit 2 falls (specification, 3.3)     draw 27 of 30
+                                                              edge where bit 2 falls (specification, 3.3)     draw 27 of 30 (ci21 and
+                                                                                                              r18)
 R-20    change 1's patch and repair scripts         low       the layout record, the locked legalization      y1 and y2, r18
         repeat each other's layout record,                    and the reroute with antenna repair and fill
         locked legalization and reroute                       are procedures of ``flow/eco1_lib.tcl``

@@ -15,11 +15,11 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of change 1's final database of run y1
-(``runs/y1_y2_change1_paths.rst``), which a second build at another
-checkout path repeated byte for byte. They have not yet been through a
-release run. Release 1.2 (commit 0a34c0c) carries the views of its release
-run r17, which differ from y1's only in Liberty values (up to 2.88 ps slow, 0.81 ps fast) and the
+repository (section 9). The views of ``views/`` are those of release 1.3 (commit d062961): change
+1's final database of run y1 (``runs/y1_y2_change1_paths.rst``), which
+y2 and the release run r18 (``runs/r18_release_1.3.rst``) repeated byte for
+byte at other checkout paths, and which r18 signed off. Release 1.2 (commit
+0a34c0c) carries the views of its release run r17, which differ from y1's only in Liberty values (up to 2.88 ps slow, 0.81 ps fast) and the
 reference register named in the SDC views. Change 1 kept the ports, pins,
 outline and clock trees, so the LEF is that of release 1.1, and the scan
 description differs from it only by the pin values of the capture mode.
@@ -191,11 +191,12 @@ registers give, so the registers that capture their read data hold values
 that a pattern must not compare.
 
 The worst ``capture`` slacks of the base's final database and of change
-1's, from ``signoff run --only timing`` with each configuration, are listed
-below.
+1's, from the sign-off of each configuration in the release run r18, are
+listed below.
 The register paths are those of ``func`` on a 40 ns period, so setup is
 bound by the reset wire from ``rst_n`` to the clear pin of
-``u_context.entry[366]`` within its 20 ns, and hold equals that of
+``u_context.entry[366]`` within its 20 ns (on change 1 at the slow corner,
+by 1 ps, to that of ``frame_length[3]``), and hold equals that of
 ``func``. The worst hold paths run from ``log_low_write_data[11]`` into
 ``u_log_low`` at the slow corner and from ``u_log_writer.g_queue[1].word[17]``
 to ``m_axis_report_tdata[17]`` at the fast corner.
@@ -205,8 +206,8 @@ Database                  Corner  Setup (ns)  Hold (ns)
 ========================  ======  ==========  =========
 base (release 1.1)        slow    +14.416     +0.225
 \                         fast    +17.830     +0.063
-change 1 (release 1.2)    slow    +14.388     +0.224
-\                         fast    +17.821     +0.053
+change 1 (release 1.3)    slow    +14.387     +0.224
+\                         fast    +17.820     +0.053
 ========================  ======  ==========  =========
 
 ``scan_en`` drives the scan enable pin of all 9,684 scan flip-flops and
@@ -333,3 +334,15 @@ Software that loads the waveform table clears run, waits until ``STATUS``
 bit 2 reads 0 and then writes the table. A driver that wrote the table
 while bursts ran must change, since those writes are now refused. An error
 counter at 0xFFFF means 65,535 events or more since the last ``clk`` reset.
+
+11 Changes of release 1.3
+=========================
+
+Release 1.3 keeps the layout, ports, pins, clocks and register map of
+release 1.2; r18 rebuilt change 1's database of y1 byte for byte. For the
+chip it adds the ``capture`` mode: ``views/chevrotain.capture.sdc`` and the
+capture pin values in ``views/chevrotain.scan.json`` (section 6), and
+signs off the capture cycle at both corners. Its Liberty models were timed
+against the flat layout in all three modes in r18, at most 0.0022 ns
+apart. The Liberty values differ from release 1.2's by at most 2.88 ps
+(slow) and 0.81 ps (fast), from the routing of a few nets (section 1).

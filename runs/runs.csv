@@ -54,3 +54,5 @@ e6,change 1 final,frozen 2368.80 x 1769.04,0.116,0.000,0.063,,0,,1448700,58,e1_e
 r17,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,,1445440,58,r17_release_1.2.rst
 r17,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,r17_release_1.2.rst
 y1,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,y1_y2_change1_paths.rst
+r18,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,,1445440,58,r18_release_1.3.rst
+r18,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,r18_release_1.3.rst

@@ -8,15 +8,15 @@ chevrotain,cell_area_um2,1.44544e+06
 chevrotain,core_area_um2,4.1905e+06
 chevrotain,die_area_um2,4.28035e+06
 chevrotain,die_aspect,1.33333
-chevrotain,excepted_endpoints,19350
-chevrotain,exceptions,8
+chevrotain,excepted_endpoints,38692
+chevrotain,exceptions,12
 chevrotain,hold_slack_ns,0.063397
 chevrotain,max_delays_ns,24
 chevrotain,period_ns,8.333
 chevrotain,power_mw,34.5483
 chevrotain,setup_slack_ns,0.141807
 chevrotain,synth_cells,154065
-chevrotain,timed_endpoints,60702
+chevrotain,timed_endpoints,91052
 chevrotain,wire_length_um,4.82883e+06
 chevrotain_eco1,bench_burst_cycles,4716
 chevrotain_eco1,bench_least_log_latency_cycles,432
@@ -27,13 +27,13 @@ chevrotain_eco1,cell_area_um2,1.44867e+06
 chevrotain_eco1,core_area_um2,4.1905e+06
 chevrotain_eco1,die_area_um2,4.28035e+06
 chevrotain_eco1,die_aspect,1.33333
-chevrotain_eco1,excepted_endpoints,19350
-chevrotain_eco1,exceptions,8
+chevrotain_eco1,excepted_endpoints,38692
+chevrotain_eco1,exceptions,12
 chevrotain_eco1,hold_slack_ns,0.052944
 chevrotain_eco1,max_delays_ns,24
 chevrotain_eco1,period_ns,8.333
 chevrotain_eco1,power_mw,34.5567
 chevrotain_eco1,setup_slack_ns,0.121999
 chevrotain_eco1,synth_cells,152673
-chevrotain_eco1,timed_endpoints,60702
-chevrotain_eco1,wire_length_um,4.88768e+06
+chevrotain_eco1,timed_endpoints,91052
+chevrotain_eco1,wire_length_um,4.8877e+06
