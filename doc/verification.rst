@@ -543,7 +543,9 @@ The results on the base's final database, which r17 and y1 share, and on
 change 1's final database of y1 (``runs/y1_y2_change1_paths.rst``) are given
 below. A flip-flop is counted as changed when its captured value differs
 from its pattern bit. No value of the reference and no SRAM read bit was
-unknown. The databases of r17 gave the same counts.
+unknown. The databases of r17 gave the same counts, and in the release run
+r18 (``runs/r18_release_1.3.rst``), whose databases are y1's, so did both
+(base 461 s and change 1 562 s there, beside the sign-off runs).
 
 ==================  ==========  ========  ==========  ======================  ==========
 Database            Flip-flops  Patterns  Mismatches  Changed by capture      Time
@@ -586,7 +588,7 @@ inactive and the SRAM contents are set by the bench.
 The sign-off command measures line and branch coverage over all runs, and
 draws mutants of the RTL, 30 over all modules and 20 in control logic, each
 of which some run must catch. The figures of the base's sign-off in run r17
-are listed below.
+are listed below; run r18 repeated them.
 
 =====================  ============================  ==========
 Measure                Result                        Bar
