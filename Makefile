@@ -362,6 +362,40 @@ check-eco1-counters: $(ECO1)/source/design.json
 check-eco1-status: $(ECO1)/source/design.json
 	cd $(ECO1)/source && bash tests/status_selftest.sh $(abspath $(ECO1))/status_selftest
 
+# =============================================================================
+# Change 2
+# =============================================================================
+
+# Change 2 closes the bursts of a stopped carrier. Its patches in eco/eco2
+# apply after those of change 1, to a copy of the base's sources.
+ECO2         := $(BUILD)/eco2
+ECO2_PATCHES := $(ECO1_PATCHES) $(wildcard $(addprefix eco/eco2/,specification.patch rtl.patch model.patch bench.patch))
+ECO2_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO2)
+
+.PHONY: eco2-source eco2-cases
+eco2-source: $(ECO2)/design.json
+
+eco2/tree_inputs := $(ECO2_PATCHES) $(sort $(shell find $(ECO1_SOURCES) -type f -not -name '*.pyc'))
+
+$(ECO2)/source/design.json: $(ECO2)/tree/inputs.sha256
+	rm -rf $(ECO2)/source.new
+	mkdir -p $(ECO2)/source.new
+	cp -r $(ECO1_SOURCES) $(ECO2)/source.new/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO2)/source.new < $$patch; done
+	rm -rf $(ECO2)/source
+	mv $(ECO2)/source.new $(ECO2)/source
+
+$(ECO2)/design.json: $(ECO2)/source/design.json
+	python3 eco/design_json.py $< $(ECO2)/source > $@
+
+# The bench cases of changes 1 and 2, from the patched model
+eco2-cases: $(ECO2)/source/design.json
+	cd $(ECO2)/source && python3 model/generate_cases.py
+	rm -rf tests/cases/eco1/*/ tests/cases/eco2/*/
+	mkdir -p tests/cases/eco2
+	cp -r $(ECO2)/source/tests/cases/eco1/*/ tests/cases/eco1/
+	cp -r $(ECO2)/source/tests/cases/eco2/*/ tests/cases/eco2/
+
 # Layout picture of change 1 with its added and resized cells marked
 $(ECO1)/final/eco1.png: $(ECO1)/final/final.odb
 	BUILD=$(ECO1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/eco1_image.tcl
