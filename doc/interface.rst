@@ -104,11 +104,11 @@ to 0 by a ``clk`` reset, except ``LATE_WINDOW`` (reset value 0x0100) and
 Bits outside the fields read as 0 and are ignored when written. Word w of a
 log record holds record bits [32 w + 31 : 32 w].
 
-A read of word 0 of a log record takes a snapshot of the whole 128-bit
-record. A read of words 1 to 3 returns the snapshot when it is of the same
-record, and otherwise takes a new snapshot first. A record is therefore read
-consistently by reading words 0 to 3 in order. An ``axil_clk`` reset drops
-the snapshot.
+A read of word 0 of a log record takes a snapshot of the whole 128-bit record.
+A read of words 1 to 3 returns the snapshot when it is of the same record, and
+otherwise takes a new snapshot first. A record is therefore read consistently
+by reading words 0 to 3 in order. A ``clk`` or ``axil_clk`` reset drops the
+snapshot.
 
 2.2 Register behaviour
 ----------------------
@@ -120,13 +120,17 @@ below.
 Register                  Behaviour
 ========================  ======================================================================
 ``CONTROL``               A write of 1 while run is 0 starts the plan walk at entry 0 with the
-                          frame start ``FRAME_START``. A write of 0 stops the walk at once and
-                          bursts in flight finish. A write of 1 while run is 1 changes nothing.
+                          frame start ``FRAME_START``. After a write of 0 the walk stops two
+                          cycles after run falls, and an entry compared in those two cycles
+                          may still be allocated. Bursts in flight finish. A write of 1 while
+                          run is 1 changes nothing.
 ``STATUS``                run follows ``CONTROL``. Bit 1 is high for the 512 cycles of the
                           log clear pass after every ``clk`` reset.
 ``FRAME_START``           read when the run bit is set
-``FRAME_LENGTH``          acts at the next frame wrap
-``LATE_WINDOW``           acts at the next compare, two cycles after the write
+``FRAME_LENGTH``          a write that executes in cycle E is used by a frame wrap from cycle
+                          E + 2 on
+``LATE_WINDOW``           a write that executes in cycle E is used by the compares from cycle
+                          E + 3 on
 ``DETECT``                passed to the estimator
 ``WAVEFORM[n]``           A write whose resulting length is odd, below 80 or above 640, or
                           whose modulation is 3, is refused with SLVERR and leaves the entry
@@ -138,12 +142,13 @@ Register                  Behaviour
 Counters                  16 bits, each counts one event of its unit
 ========================  ======================================================================
 
-A register write takes effect in ``clk`` before its answer is given, so a
-read that follows the answer returns the new value. The slave holds one write
-and one read. A request crosses to ``clk`` as a level and is answered by a
-level (specification section 4.2). A register access is answered in the
-fourth ``axil_clk`` cycle after its address is taken and a plan access in the
-sixth, when nothing is in the way.
+A register write takes effect in ``clk`` before its answer is given, so a read
+that follows the answer returns the new value. The slave holds one write and
+one read. A request crosses to ``clk`` as a level and is answered by a level
+(specification section 4.2). ``bvalid`` or ``rvalid`` is first high in the
+``axil_clk`` cycle that begins at the third ``axil_clk`` edge after the edge
+that takes the address (for a write, the later of its address and data), or at
+the fifth for a plan access, when nothing is in the way.
 
 3 Streams
 =========
@@ -171,8 +176,10 @@ Resource                        Requests                                        
 Ring SRAM                       packer write, reads of the MER unit, estimator     fixed order packer, MER unit, estimator,
                                 and correlator in one cycle                        correlator. The packer never waits, and a read
                                                                                    that loses is repeated in the next cycle.
-Ring contents                   packer overwriting a burst still in flight         the burst finishes with the overrun flag (signal
-                                                                                   processing section 6.7) and is logged and reported
+Ring contents                   packer overwriting a burst still in flight         with bursts of one carrier at least 4,400 ticks
+                                                                                   apart (specification section 3.5), the burst
+                                                                                   finishes with the overrun flag (signal processing
+                                                                                   section 6.7) and is logged and reported
 Context file                    17th burst in flight                               not allocated, counted in ``CONTEXT_FULL``, the
                                                                                    walk goes on
 Context file, W0 and W1         scheduler and an engine writing one entry          cannot happen: each entry is owned by one unit, as
@@ -197,8 +204,10 @@ Log SRAMs                       two results for one record in a row             
 Register interface              request accepted before a ``clk`` reset            answered with SLVERR after the release; a plan
                                                                                    write may have taken effect
 Register interface              AXI read and write both waiting                    the write is done first, then the read
-Register interface              write to ``CONTROL`` run while frames run          see section 2.2: 0 stops the walk at once, 1
-                                                                                   changes nothing while run is 1
+Register interface              write to ``CONTROL`` run while frames run          see section 2.2: after 0 the walk stops two
+                                                                                   cycles after run falls, and an entry compared in
+                                                                                   those two cycles may still be allocated. 1
+                                                                                   changes nothing while run is 1.
 Waveform table                  write with a length over 640, below 80 or odd,     refused with SLVERR, entry unchanged
                                 or modulation 3
 Waveform table                  write while a burst of that entry is in flight     the burst uses the new length and modulation

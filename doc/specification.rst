@@ -18,9 +18,15 @@ result updates the terminal's log record and is sent as one report word.
 
 The block is one flat hard macro, ``chevrotain``, in IHP SG13G2. Its core clock
 runs at 120 MHz, which is eight cycles per symbol at 15 Msym/s. It holds
-seven single-port SRAM macros and, with ``LANES`` = 4, about 74,000 logic
-cells after synthesis, which place as about 91,000 instances with the clock
-trees and repair buffers.
+seven single-port SRAM macros and, with ``LANES`` = 4, 74,487 logic cells
+after synthesis as sign-off counts them (buffers and ties aside), which place
+as about 91,000 instances with the clock trees and repair buffers. The
+requirement asks for about 31,000 placed cells, and sign-off allows 46,500
+synthesized cells, so the size is missed. The figure of 31,000 is the plan's
+estimate from before the RTL. At the lowest lane count that the requirement
+accepts, the RTL holds 9,684 flip-flops, since every engine is pipelined for
+120 MHz and the context file keeps its 1,024 bits in flip-flops with four
+read ports.
 
 The signal processing (unique word, correlator, estimator, MER unit and
 their number formats) is specified in :doc:`signal_processing`. The ports,
@@ -90,6 +96,9 @@ Step                                                   Edge
 readies high again after an ``axil_clk`` reset         ``axil_clk`` edge 4 after ``axil_rst_n`` rises,
                                                        or later while ``clk`` still completes an access
 =====================================================  ==============================================
+
+Edges count from the first fall of a sequence. A further pulse before the
+release only moves the release to edge 3 after its own rise.
 
 ``s_axis_sample_tready`` is low exactly while ``clk_reset_pending`` is set.
 The sequence registers have no reset of their own and fill from the
@@ -280,26 +289,28 @@ With ``d = (frame_time - start) mod 2**32``, an entry is
 
 The scheduler reads each plan word once, and holds the next one while it
 waits. A due burst takes a free context entry. With none free it is not
-allocated and is counted in ``CONTEXT_FULL``. A freed entry can be taken from
-the second cycle after it was freed.
+allocated and is counted in ``CONTEXT_FULL``. An entry freed at a ``clk`` edge
+(the edge that ends the MER unit's W1 write) can be taken by a compare in the
+cycle that begins at the next edge.
 
 The walk reads, decodes and compares one entry at a time. The held entry is
 compared in every cycle, against ``frame_time`` as it was at the port five
 cycles earlier, together with the symbol counters of that port cycle. The
-first entry is first compared in the sixth cycle after the run bit is set,
-and every later entry in the fifth cycle after the entry before it was
-allocated, passed or skipped, or the eighth when an invalid word lies
-between them.
+first entry is first compared in cycle E + 7, where E is the cycle in which
+the write of the run bit executes (interface section 2.2), against
+``frame_time`` at the port in cycle E + 2. Every later entry is first compared
+in the fifth cycle after the entry before it was allocated, passed or skipped,
+or the eighth when an invalid word lies between them.
 
 An entry is compared in time when its first compare finds it waiting or
 ``d = 0``. A due burst compared in time is allocated in the compare with
 ``d = 0``, so its nominal start is exactly the counter of signal processing
-section 3.1. The four counters of that compare are kept, and an entry with a
-gap of 0 behind an entry compared in time takes them as well, so bursts with
-one start time on different carriers all get their exact nominal start. A due
-burst whose first compare finds ``d > 0`` is allocated in that compare, and
-its nominal start is the counter for the frame time compared then, ``d``
-ticks after its start time.
+section 3.1. The four counters of that compare are kept, and every entry of an
+unbroken run of gap-0 entries behind an entry compared in time takes them as
+well, so bursts with one start time on different carriers all get their exact
+nominal start. A due burst whose first compare finds ``d > 0`` is allocated in
+that compare, and its nominal start is the counter for the frame time compared
+then, ``d`` ticks after its start time.
 
 A plan is compared in time throughout when its first start time is not
 earlier than ``frame_time`` when the write of the run bit is answered, and
@@ -310,12 +321,14 @@ compared 5 ticks apart, so the late window must exceed 5 ticks for each of
 them after the first.
 
 A write of 1 to the run bit while it is 0 restarts the walk at entry 0 with
-the frame start ``FRAME_START``. A write of 0 stops the walk at once. The
-held entry is dropped and nothing more is allocated, while the bursts in
-flight run on to their log update. ``FRAME_START`` is read only when the run
-bit is set. ``FRAME_LENGTH`` and ``LATE_WINDOW`` act two cycles after they are
-written, at the next frame wrap and the next compare. A plan word written
-after the walk has read it is used at the next pass of the pointer.
+the frame start ``FRAME_START``. After a write of 0 the walk stops two cycles
+after run falls, and an entry compared in those two cycles may still be
+allocated. The held entry is then dropped and nothing more is allocated, while
+the bursts in flight run on to their log update. ``FRAME_START`` is read only
+when the run bit is set. A ``LATE_WINDOW`` write that executes in cycle E is
+used by the compares from cycle E + 3 on, and a ``FRAME_LENGTH`` write by a
+frame wrap from cycle E + 2 on. A plan word written after the walk has read it
+is used at the next pass of the pointer.
 
 3.3 Waveform table
 ------------------
@@ -329,11 +342,15 @@ Bits      Field         Meaning
 [13:12]   modulation    0 QPSK, 1 8PSK, 2 16QAM, 3 refused
 ========  ============  ===================================================
 
-Every burst is a 32-symbol unique word, a payload of ``length - 48``
-symbols and a 16-symbol postamble. A write with an odd length, a length out
-of range or modulation 3 is refused with SLVERR and leaves the entry as it
-was. The 640-symbol limit follows from the log latency and the ring depth,
-as derived in :doc:`signal_processing`, section 9.
+Every burst is a 32-symbol unique word, a payload of ``length - 48`` symbols
+and a 16-symbol postamble. A write with an odd length, a length out of range
+or modulation 3 is refused with SLVERR and leaves the entry as it was. The
+640-symbol limit follows from the log latency and the ring depth, as derived
+in :doc:`signal_processing`, section 9.
+
+A plan names only waveform entries written since the last ``clk`` reset. A
+burst of an entry at its reset value is still reported and frees its entry,
+but its report fields are not defined.
 
 3.4 Burst states and context entries
 ------------------------------------
@@ -457,13 +474,19 @@ Bits      Field          Meaning
 A report enters the queue in the cycle its record is written. The first
 report after a ``clk`` reset carries sequence 0.
 
-The record of a burst that meets no contention is written within 550 cycles
-of its last postamble sample at ``s_axis_sample``. A burst meets no contention
+The record of a burst that meets no contention is written within 550 cycles of
+its last postamble sample at ``s_axis_sample``. A burst meets no contention
 when no other burst is in the block between its own last postamble sample and
-its record write, that is, when no other burst has arrived at the port and
-not yet had its record written in that time. A burst that meets contention
-waits for the jobs ahead of it, and four bursts closing in one slot clear
-within the shortest slot of 4,400 cycles.
+its record write, that is, when no other burst has arrived at the port and not
+yet had its record written in that time. A burst that meets contention waits
+for the jobs ahead of it, and four bursts closing in one slot clear within the
+shortest slot of 4,400 cycles. For a burst that the correlator places later
+than it lies, the 550 cycles count from the last postamble sample at its found
+position (start field plus length).
+
+Bursts of one carrier start at least 4,400 ticks apart, the shortest slot.
+With a denser plan, the report of a burst whose search window is overwritten
+before its search is not defined.
 
 The report queue holds four words. When it is full, the report is dropped and
 counted in ``REPORTS_DROPPED``, and the record is still written, so a gap in
@@ -638,12 +661,13 @@ placement keep-out along its pin edge and 10 um along its other edges.
 5.3 Power grid
 --------------
 
-The grid has Metal1 rails under every row, Metal5 horizontal straps of
-2.2 um at a pitch of 50.4 um over the logic and 20.16 um over the SRAMs,
-where they meet the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps
-of 4.0 um at a pitch of 75.6 um that carry the block's supply pins. The
-turned ``u_plan`` joins TopMetal1 from its Metal4 pins directly. There is no
-core ring, and TopMetal2 is left to the chip.
+The grid has Metal1 rails under every row, Metal5 horizontal straps of 2.2 um
+over the logic in pairs one row apart, every 52.92 um at an offset of
+17.01 um, Metal5 straps at a pitch of 20.16 um over the SRAMs, where they meet
+the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps of 4.0 um at a
+pitch of 75.6 um that carry the block's supply pins. The turned ``u_plan``
+joins TopMetal1 from its Metal4 pins directly. There is no core ring, and
+TopMetal2 is left to the chip.
 
 5.4 Clock trees
 ---------------
@@ -725,18 +749,18 @@ made smaller.
 The expected latency of each level at the slow corner is given below, from
 the cells' Liberty at their loads and the placed wires of trial t6.
 
-====================  ==============================================  ===========
-Level                 Load                                            Delay (ns)
-====================  ==============================================  ===========
-port and root         port driver ``buf_8``, root into the trunk      0.15
-trunk and center      about 1.2 mm of trunk, 0.5 to 0.7 pF per center 0.55
-branch                six to seven twigs, about 0.25 pF               0.27
-twig                  up to eight gates within 400 um                 0.20
-gate or stand-in      one ``buf_8`` beside it                         0.22
-gate buffer           up to eight leaves within 400 um                0.18
-leaf buffer           up to eight registers within 120 um             0.20
-total                                                                 1.8 to 1.9
-====================  ==============================================  ===========
+====================  ================================================  ===========
+Level                 Load                                              Delay (ns)
+====================  ================================================  ===========
+port and root         port driver ``buf_8``, root into the trunk        0.15
+trunk and center      about 1.2 mm of trunk, 0.5 to 0.7 pF per center   0.55
+branch                six to seven twigs, about 0.25 pF                 0.27
+twig                  up to eight gates within 400 um                   0.20
+gate or stand-in      one ``buf_8`` beside it                           0.22
+gate buffer           up to eight leaves within 400 um                  0.18
+leaf buffer           up to eight registers within 120 um               0.20
+total                                                                   1.8 to 1.9
+====================  ================================================  ===========
 
 The tree stage's estimate of r14, 1.856 ns, came out at 1.770 ns once
 routed and extracted, and the global route's 1.750 ns lay within 0.013 ns
@@ -811,20 +835,34 @@ Data inputs are driven by ``sg13g2_buf_4`` and the clock ports by
 ``sg13g2_buf_8``. Every output drives 10 fF. Signals use Metal2 to Metal5
 and no signal runs above Metal5.
 
-6 Change 1
-==========
+6 Changes 1 and 2
+=================
 
 Change 1 refuses a write to the waveform table while the table is in use,
 shows bursts in flight in ``STATUS`` bit 2, and stops the five error
-counters at 0xFFFF. Its text for sections 3.3 and 3.4 and for the interface
-is held in ``eco/eco1/specification.patch``, with the RTL, model and bench
-changes beside it. The design of release 1.1 is left as it is, and the
-change is made on its routed database.
+counters at 0xFFFF. Change 2 closes the bursts of a stopped carrier as
+missed, so that every burst reaches its log update. Their text for sections
+3 and 4 and for the interface is held in ``eco/eco1/specification.patch``
+and ``eco/eco2/specification.patch``, with the RTL, model and bench changes
+beside them. The design of release 1.1 is left as it is. The patches are
+applied in order to a copy of its sources, and the copy is laid out by the
+base's flow in a build folder of its own, with the base's outline, pin
+order, floorplan, power grid and clock plan.
 
-6.1 Method
-----------
+Change 2 adds 55 flip-flops: the four 13-bit stop counts, the stop flag of
+the check stage and two bits of the offer register. New flip-flops need scan
+and clock tree sinks, which the flow of an ECO on the routed database does
+not provide, so both changes are laid out afresh. The sign-off of
+``signoff/chevrotain_eco2.toml`` holds the new layout to the ports, pin
+shapes, pin order and outline of release 1.1.
 
-Release 1.1 holds no spare cells, so the new logic needs new cells on the
+6.1 Change 1 on the routed database
+-----------------------------------
+
+Releases 1.2 and 1.3 made change 1 alone as an ECO on the routed database
+of release 1.1, with ``flow/eco1_*.tcl``, ``flow/eco1_diff.py`` and the
+configuration ``signoff/chevrotain_eco1.toml``. These run at release 1.3 and
+are not part of the build of change 2. Release 1.1 holds no spare cells, so the new logic needs new cells on the
 base layers and the change is made on all layers. The patched RTL is
 synthesized with the base's script. ABC maps the whole flat netlist afresh,
 so the two netlists differ in structure almost everywhere, and the changed
@@ -854,24 +892,19 @@ The routed patch is then extracted, and cells on paths left with less than
 0.12 ns of setup slack are sized in place, since the router moves some
 wires next to those that it routes again and so slows a few old paths.
 
-6.2 Size
---------
+6.2 Size of change 1's patch
+----------------------------
 
-The cone analysis of ``flow/eco1_diff.py`` and the placement of the patch
-gave the figures below, before the patch was routed. The sign-off bounds of
-change 1 are set from them. The router also moves some wires of nets next
-to those that it routes again, and sign-off counts them as rerouted, so the
-bound on rerouted nets allows twice the patch's own count.
+The bounds of ``chevrotain_eco1.toml`` and the figures of the release run
+of 1.3 (r18) are given below. The patch holds 157 cone cells, 172 buffers
+that keep the new loads off the layout's nets and 154 repair buffers, and
+the router moves wires of nets beside those that it routes again, which
+sign-off counts as rerouted. Two of the three bounds are missed.
 
-==========================  =========  =========================================
-Figure                      Estimate   Bound in ``chevrotain_eco1.toml``
-==========================  =========  =========================================
-Changed register inputs     25         none
-Changed clock gate enables  13         none
-Cone cells                  157        none
-Buffers on layout nets      172        none
-Repair buffers              154        none
-Cells added                 about 490  550
-Cells removed               135        150
-Nets routed again           739        1,600
-==========================  =========  =========================================
+==========================  =============  ======  ======
+Figure                      Bound          r18     Result
+==========================  =============  ======  ======
+Cells added                 at most 400    483     missed
+Cells removed               at most 150    135     met
+Nets rerouted               at most 1,000  1,154   missed
+==========================  =============  ======  ======

@@ -4,7 +4,7 @@
 
 kind           = "block"
 kit            = "ihp-sg13g2"
-cells          = 74000
+cells          = 31000
 related_clocks = [["clk", "axil_clk"]]
 
 [limits]

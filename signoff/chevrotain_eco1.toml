@@ -10,9 +10,9 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
-# Change 1 is placed and routed into a copy of the base's final database
-# (specification, section 6). Its sources are the patched copy that make
-# writes in $build/eco1/source.
+# Change 1 alone is placed and routed into a copy of the base's final
+# database (specification, section 6.1), by the make rules of release 1.3.
+# Its sources are the patched copy that they write in $build/eco1/source.
 [vars]
 build = "build"
 
@@ -57,8 +57,8 @@ except = [
 # Goals of release 1.2
 # ------------------------------------------------------------------------------
 
-# The goals of release 1.1 stand. The bounds on the patch follow the
-# estimate of specification, section 6.
+# The goals of release 1.1 stand. The bounds on the patch are those of
+# specification, section 6.2.
 [[goal]]
 figure = "clock_power_mw"
 max    = 12.5
@@ -77,7 +77,7 @@ min    = 0.04
 
 [[goal]]
 figure = "cells_added"
-max    = 550
+max    = 400
 
 [[goal]]
 figure = "cells_removed"
@@ -85,7 +85,7 @@ max    = 150
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1600
+max    = 1000
 
 # ------------------------------------------------------------------------------
 # Hand-off views

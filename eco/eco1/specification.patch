@@ -1,4 +1,3 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -82,7 +82,7 @@
@@ -23,18 +22,18 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``DETECT`` (reset value 0x70, given in the signal processing specification).
  Bits outside the fields read as 0 and are ignored when written. Word w of a
  log record holds record bits [32 w + 31 : 32 w].
-@@ -123,7 +125,9 @@
-                           frame start ``FRAME_START``. A write of 0 stops the walk at once and
-                           bursts in flight finish. A write of 1 while run is 1 changes nothing.
+@@ -125,7 +127,9 @@
+                           may still be allocated. Bursts in flight finish. A write of 1 while
+                           run is 1 changes nothing.
  ``STATUS``                run follows ``CONTROL``. Bit 1 is high for the 512 cycles of the
 -                          log clear pass after every ``clk`` reset.
 +                          log clear pass after every ``clk`` reset. Bit 2 is high while any
 +                          context entry holds a burst, from its allocation until the MER unit
 +                          frees the entry (specification section 3.4).
  ``FRAME_START``           read when the run bit is set
- ``FRAME_LENGTH``          acts at the next frame wrap
- ``LATE_WINDOW``           acts at the next compare, two cycles after the write
-@@ -131,11 +135,14 @@
+ ``FRAME_LENGTH``          a write that executes in cycle E is used by a frame wrap from cycle
+                           E + 2 on
+@@ -135,11 +139,14 @@
  ``WAVEFORM[n]``           A write whose resulting length is odd, below 80 or above 640, or
                            whose modulation is 3, is refused with SLVERR and leaves the entry
                            as it was. With partial strobes the check applies to the merged word.
@@ -50,16 +49,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                          from 0xFFFF to 0. The error counters hold 0xFFFF once they reach it.
  ========================  ======================================================================
  
- A register write takes effect in ``clk`` before its answer is given, so a
-@@ -143,7 +150,20 @@
- and one read. A request crosses to ``clk`` as a level and is answered by a
- level (specification section 4.2). A register access is answered in the
- fourth ``axil_clk`` cycle after its address is taken and a plan access in the
--sixth, when nothing is in the way.
-+sixth, when nothing is in the way. A register access then executes in the
-+``clk`` cycle that begins at the second ``axil_clk`` edge after the edge that
-+takes its address, or for a write the later of its address and its data. A
-+read returns the register as it is in that cycle.
+ A register write takes effect in ``clk`` before its answer is given, so a read
+@@ -148,7 +155,20 @@
+ (specification section 4.2). ``bvalid`` or ``rvalid`` is first high in the
+ ``axil_clk`` cycle that begins at the third ``axil_clk`` edge after the edge
+ that takes the address (for a write, the later of its address and data), or at
+-the fifth for a plan access, when nothing is in the way.
++the fifth for a plan access, when nothing is in the way. A register access
++then executes in the ``clk`` cycle that begins at the second ``axil_clk`` edge
++after the edge that takes its address, or for a write the later of its address
++and its data. A read returns the register as it is in that cycle.
 +
 +``STATUS`` bit 2 falls at a ``clk`` edge, given in specification section 3.3.
 +The first ``axil_clk`` edge at or after that ``clk`` edge is the boundary of
@@ -73,8 +72,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  3 Streams
  =========
-@@ -201,9 +221,12 @@
-                                                                                    changes nothing while run is 1
+@@ -210,9 +230,12 @@
+                                                                                    changes nothing while run is 1.
  Waveform table                  write with a length over 640, below 80 or odd,     refused with SLVERR, entry unchanged
                                  or modulation 3
 -Waveform table                  write while a burst of that entry is in flight     the burst uses the new length and modulation
@@ -89,12 +88,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Report queue                    full queue                                         report dropped and counted in ``REPORTS_DROPPED``,
                                                                                     record still written, ``sequence`` still advances
  Report queue                    report written while a word leaves                 the word leaves; the report is dropped if the queue
-diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -231,6 +231,12 @@
- allocated and is counted in ``CONTEXT_FULL``. A freed entry can be taken from
- the second cycle after it was freed.
+@@ -293,6 +293,12 @@
+ (the edge that ends the MER unit's W1 write) can be taken by a compare in the
+ cycle that begins at the next edge.
  
 +The five error counters (``LATE_SKIPPED``, ``CONTEXT_FULL``,
 +``REPORTS_DROPPED``, ``BURSTS_MISSED`` and ``BURSTS_FLAGGED``) saturate at
@@ -105,9 +103,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  The walk reads, decodes and compares one entry at a time. The held entry is
  compared in every cycle, against ``frame_time`` as it was at the port five
  cycles earlier, together with the symbol counters of that port cycle. The
-@@ -283,6 +289,20 @@
- was. The 640-symbol limit follows from the log latency and the ring depth,
- as derived in :doc:`signal_processing`, section 9.
+@@ -352,6 +358,20 @@
+ burst of an entry at its reset value is still reported and frees its entry,
+ but its report fields are not defined.
  
 +The scheduler and the engines read an entry for as long as a burst of it is
 +in flight, so the table is written only while the block is idle. A write
