@@ -116,7 +116,7 @@ SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # The layer technology names its LEFs relative to the DEF's folder. Both
-# rules serve the base's final stage and that of change 1.
+# rules serve the base's final stage and that of change 2.
 %/final/klayout.lyt: %/final/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM)/sg13g2.lyt --output $@ \
@@ -157,11 +157,11 @@ ARRIVALS      := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS
 .PHONY: views view-files base-views views-commit views-check views-selftest
 .SECONDARY: $(ARRIVALS)
 
-# The hand-off views are those of change 1's final database. view-files
+# The hand-off views are those of change 2's final database. view-files
 # builds the views of the final stage in $(BUILD), and base-views those of
 # the base design.
-views: eco1-gds
-	$(ECO1_MAKE) view-files
+views: eco2
+	$(ECO2_MAKE) view-files
 
 base-views: gds
 	$(MAKE) view-files
@@ -248,178 +248,86 @@ $(VIEWS)/ports.rpt: $(VIEWS)/inputs/ports.sha256
 # The views that are committed, in views/
 views-commit: views
 	@mkdir -p views
-	cp $(subst $(VIEWS)/,$(ECO1)/views/,$(SMALL_VIEWS)) views/
+	cp $(subst $(VIEWS)/,$(ECO2)/views/,$(SMALL_VIEWS)) views/
 
 # Port slacks of the Liberty models against the flat timing of the block
 views-check: views
-	scripts/views_timing/run.sh $(ECO1)
+	scripts/views_timing/run.sh $(ECO2)
 
 views-selftest: views
-	scripts/views_ports/run.sh --selftest $(ECO1)
-	scripts/views_timing/run.sh --selftest $(ECO1)
+	scripts/views_ports/run.sh --selftest $(ECO2)
+	scripts/views_timing/run.sh --selftest $(ECO2)
 
 # =============================================================================
-# Change 1
+# Changes 1 and 2
 # =============================================================================
 
 # Change 1 refuses waveform writes while the table is in use and stops the
-# error counters at 0xFFFF. The base design of release 1.1 is left as it
-# is: the patches in eco/eco1 are applied to a copy of its sources, the copy
-# is synthesized with the base's script, and the cones of the registers
-# whose next state changed are placed and routed into a copy of the base's
-# final database (specification, section 6).
-ECO1         := $(BUILD)/eco1
+# error counters at 0xFFFF. Change 2 closes the bursts of a stopped carrier.
+# The base design of release 1.1 is left as it is: the patches in eco/eco1
+# and eco/eco2 are applied in order to a copy of its sources, and the copy
+# is laid out by the base's flow in a build folder of its own
+# (specification, section 6).
 ECO1_PATCHES := $(addprefix eco/eco1/,specification.patch rtl.patch model.patch bench.patch)
-ECO1_SOURCES := rtl flow constraints doc model tb tests design.json
-ECO1_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO1)
-
-# The stages of change 1 run with the kernel's address randomization off
-# and a fixed environment, since the addresses of the database's objects
-# follow both. The resizer and the incremental global route visit some
-# cells and nets in an order that follows those addresses, and so did the
-# patch's own sweep of dead gates until it took the nets by name: builds of
-# equal inputs in checkouts whose paths differed in length then wrote
-# different databases (flow/eco1_lib.tcl).
-ECO1_OPENROAD := env -i PATH="$$PATH" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" BUILD=$(ECO1) OUTLINE=$(OUTLINE) \
-                 setarch $(shell uname -m) -R $(OPENROAD)
-
-.PHONY: eco1 eco1-gds eco1-checks
-eco1:     $(ECO1)/final/final.odb
-eco1-gds: $(ECO1)/final/$(DESIGN).gds
-
-eco1/tree_inputs := $(ECO1_PATCHES) $(sort $(shell find $(ECO1_SOURCES) -type f -not -name '*.pyc'))
-
-$(ECO1)/source/design.json: $(ECO1)/tree/inputs.sha256
-	rm -rf $(ECO1)/source.new
-	mkdir -p $(ECO1)/source.new
-	cp -r $(ECO1_SOURCES) $(ECO1)/source.new/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO1)/source.new < $$patch; done
-	rm -rf $(ECO1)/source
-	mv $(ECO1)/source.new $(ECO1)/source
-
-# The sign-off reads the patched sources from the project's root.
-$(ECO1)/design.json: $(ECO1)/source/design.json
-	python3 eco/design_json.py $< $(ECO1)/source > $@
-
-# Synthesis runs again only when the patched files that it reads change.
-ECO1_SYNTH_FILES := rtl/*.sv flow/synth.tcl flow/settings.tcl flow/chevrotain_clock_gate.v
-$(ECO1)/synth/inputs.sha256: $(ECO1)/source/design.json
-	@mkdir -p $(@D)
-	@cd $(ECO1)/source && sha256sum $(ECO1_SYNTH_FILES) > $(abspath $@).new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1/synth inputs changed"; fi
-
-$(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha256 | setup
-	cd $(ECO1)/source && BUILD=$(abspath $(ECO1)) yosys -q -l $(abspath $(ECO1))/synth/synth.log -c flow/synth.tcl
-	@grep -E "cells|Chip area" $(ECO1)/synth/stat_no_buffers.rpt | head -4
-
-# The patch stage starts from a copy of the base's final database and its
-# parasitics. The cells of its near-critical paths are listed first, so
-# that the cones leave their nets alone.
-BASE_FINAL        := $(addprefix $(BUILD)/final/,final.odb $(DESIGN).v $(DESIGN).slow.spef $(DESIGN).fast.spef)
-eco1/patch_inputs := $(BUILD)/synth/$(DESIGN).v $(ECO1)/synth/$(DESIGN).v $(BASE_FINAL) \
-                     flow/eco1_slack.tcl flow/eco1_diff.py flow/eco1_patch.tcl flow/eco1_lib.tcl flow/budgets.tcl $(LIBRARY) $(SDC)
-$(ECO1)/patch/patch.odb: $(ECO1)/patch/inputs.sha256
-	mkdir -p $(ECO1)/base
-	cp $(BUILD)/final/final.odb $(ECO1)/base/base.odb
-	cp $(BUILD)/final/$(DESIGN).slow.spef $(ECO1)/base/base.slow.spef
-	cp $(BUILD)/final/$(DESIGN).fast.spef $(ECO1)/base/base.fast.spef
-	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/patch/slack.log flow/eco1_slack.tcl
-	python3 flow/eco1_diff.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --base $(BUILD)/synth/$(DESIGN).v --patched $(ECO1)/synth/$(DESIGN).v --layout $(BUILD)/final/$(DESIGN).v \
-	  --critical $(ECO1)/patch/critical.txt --out $(ECO1)/patch/cones.tcl --report $(ECO1)/patch/cones.rpt \
-	  --work $(ECO1)/patch
-	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/patch/patch.log flow/eco1_patch.tcl
-
-# The repair after routing sizes cells on the paths that the routed patch
-# left short of the margin, on its own extraction.
-eco1/repair_inputs := $(ECO1)/patch/patch.odb flow/eco1_extract.tcl flow/eco1_repair.tcl flow/eco1_lib.tcl flow/budgets.tcl \
-                      flow/parasitics.tcl $(LIBRARY) $(SDC)
-$(ECO1)/repair/repair.odb: $(ECO1)/repair/inputs.sha256
-	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/repair/extract.log flow/eco1_extract.tcl
-	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/repair/repair.log flow/eco1_repair.tcl
-
-eco1/final_inputs := $(ECO1)/repair/repair.odb flow/eco1_final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
-$(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha256
-	BUILD=$(ECO1) $(ECO1_OPENROAD) -log $(ECO1)/final/final.log flow/eco1_final.tcl
-
-# The bench cases of change 1, from its patched model
-.PHONY: eco1-cases
-eco1-cases: $(ECO1)/source/design.json
-	cd $(ECO1)/source && python3 model/generate_cases.py
-	rm -rf tests/cases/eco1/*/
-	cp -r $(ECO1)/source/tests/cases/eco1/*/ tests/cases/eco1/
-
-# Unit bench of the counters of change 1 on the patched RTL, after its
-# self-test on the base's RTL, where the counters wrap
-.PHONY: check-eco1-counters
-check-eco1-counters: $(ECO1)/source/design.json
-	cd $(ECO1)/source && bash tests/counters/run.sh --selftest --rtl $(CURDIR)/rtl $(abspath $(ECO1))/counters_selftest
-	cd $(ECO1)/source && bash tests/counters/run.sh $(abspath $(ECO1))/counters
-
-# The bench's checks of STATUS bit 2 on a copy of the patched RTL whose bit 2
-# is late, early or blind to one entry
-.PHONY: check-eco1-status
-check-eco1-status: $(ECO1)/source/design.json
-	cd $(ECO1)/source && bash tests/status_selftest.sh $(abspath $(ECO1))/status_selftest
-
-# =============================================================================
-# Change 2
-# =============================================================================
-
-# Change 2 closes the bursts of a stopped carrier. Its patches in eco/eco2
-# apply after those of change 1, to a copy of the base's sources.
 ECO2         := $(BUILD)/eco2
-ECO2_PATCHES := $(ECO1_PATCHES) $(wildcard $(addprefix eco/eco2/,specification.patch rtl.patch model.patch bench.patch))
+ECO2_PATCHES := $(ECO1_PATCHES) $(addprefix eco/eco2/,specification.patch rtl.patch model.patch bench.patch)
+ECO2_SOURCES := rtl flow constraints doc model tb tests pins design.json
 ECO2_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO2)
 
-.PHONY: eco2-source eco2-cases
+.PHONY: eco2 eco2-source eco2-cases check-eco1-counters check-eco1-status
 eco2-source: $(ECO2)/design.json
 
-eco2/tree_inputs := $(ECO2_PATCHES) $(sort $(shell find $(ECO1_SOURCES) -type f -not -name '*.pyc'))
+eco2/tree_inputs := $(ECO2_PATCHES) $(sort $(shell find $(ECO2_SOURCES) -type f -not -name '*.pyc'))
 
 $(ECO2)/source/design.json: $(ECO2)/tree/inputs.sha256
 	rm -rf $(ECO2)/source.new
 	mkdir -p $(ECO2)/source.new
-	cp -r $(ECO1_SOURCES) $(ECO2)/source.new/
+	cp -r $(ECO2_SOURCES) $(ECO2)/source.new/
 	for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO2)/source.new < $$patch; done
 	rm -rf $(ECO2)/source
 	mv $(ECO2)/source.new $(ECO2)/source
 
+# The sign-off reads the patched sources from the project's root.
 $(ECO2)/design.json: $(ECO2)/source/design.json
 	python3 eco/design_json.py $< $(ECO2)/source > $@
+
+# The base's stages, run in the patched copy. Each stage hashes its inputs
+# as in the base build, so an unchanged stage is not run again.
+eco2: $(ECO2)/design.json
+	cd $(ECO2)/source && $(MAKE) --no-print-directory -f $(CURDIR)/Makefile BUILD=$(abspath $(ECO2)) gds
 
 # The bench cases of changes 1 and 2, from the patched model
 eco2-cases: $(ECO2)/source/design.json
 	cd $(ECO2)/source && python3 model/generate_cases.py
 	rm -rf tests/cases/eco1/*/ tests/cases/eco2/*/
-	mkdir -p tests/cases/eco2
 	cp -r $(ECO2)/source/tests/cases/eco1/*/ tests/cases/eco1/
 	cp -r $(ECO2)/source/tests/cases/eco2/*/ tests/cases/eco2/
 
-# Layout picture of change 1 with its added and resized cells marked
-$(ECO1)/final/eco1.png: $(ECO1)/final/final.odb
-	BUILD=$(ECO1) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/eco1_image.tcl
-	convert $@ -resize 50% -colors 64 $@
+# Unit bench of the counters of change 1 on the patched RTL, after its
+# self-test on the base's RTL, where the counters wrap
+check-eco1-counters: $(ECO2)/source/design.json
+	cd $(ECO2)/source && bash tests/counters/run.sh --selftest --rtl $(CURDIR)/rtl $(abspath $(ECO2))/counters_selftest
+	cd $(ECO2)/source && bash tests/counters/run.sh $(abspath $(ECO2))/counters
 
-# The chains keep the order of the base's placement.
-$(ECO1)/place/scan_chains.rpt: $(BUILD)/place/place.odb
-	mkdir -p $(@D)
-	cp $(BUILD)/place/scan_chains.rpt $@
+# The bench's checks of STATUS bit 2 on a copy of the patched RTL whose bit 2
+# is late, early or blind to one entry
+check-eco1-status: $(ECO2)/source/design.json
+	cd $(ECO2)/source && bash tests/status_selftest.sh $(abspath $(ECO2))/status_selftest
 
 # =============================================================================
 # Checks
 # =============================================================================
 
 # The landing checks: the bench with its coverage and mutants, on the base
-# and on the patched sources of change 1, then the flow through placement
+# and on the patched sources of change 2, then the flow through placement
 # with its own checks.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
-	$(MAKE) $(ECO1)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) $(ECO2)/design.json
+	signoff run signoff/$(DESIGN)_eco2.toml --only design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) check-eco1-counters
 	$(MAKE) check-eco1-status
-	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_OUT=$(ECO1)/four_state scripts/four_state/run.sh
+	FOUR_STATE_DESIGN=$(ECO2)/design.json FOUR_STATE_OUT=$(ECO2)/four_state scripts/four_state/run.sh
 	tests/measurement_targets_selftest.sh
 	scripts/four_state/run.sh --selftest
 	scripts/four_state/run.sh
@@ -504,49 +412,52 @@ check-context:
 	tests/context/run.sh --selftest $(BUILD)/context
 	tests/context/run.sh $(BUILD)/context
 
-# The sign-off command on the base design and on change 1, and the project's
-# own checks of what it leaves out, on both final databases. The two
-# sign-off runs go side by side while the own checks run, and every check
-# runs even when an earlier one fails; the target then fails. The views are
-# built first, since the sign-off of change 1 compares the committed views
-# with them. SIGNOFF_FLAGS=--record renews runs/signoff.csv from a clean run.
+# The sign-off command on the base design and on change 2, and the project's
+# own checks of what it leaves out, on both final databases. The two layouts
+# are built side by side, and so are the two sign-off runs while the own
+# checks run. Every check runs even when an earlier one fails; the target
+# then fails. The views are built first, since the sign-off of change 2
+# compares the committed views with them. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from a clean run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff
-signoff: gds views $(ECO1)/design.json $(ECO1)/place/scan_chains.rpt
+signoff:
+	$(MAKE) -j2 gds eco2
+	$(MAKE) views
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN)_eco1 $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_OUT)/$(DESIGN)_eco1.log 2>&1 & change=$$!; \
+	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN)_eco2 $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT)/$(DESIGN)_eco2.log 2>&1 & change=$$!; \
 	tests/check_floorplan_selftest.sh || status=1; \
-	for folder in $(BUILD) $(ECO1); do \
+	for folder in $(BUILD) $(ECO2); do \
 	  CHECK_DB=$$folder/final/final.odb $(OPENROAD) -log $$folder/final/check_floorplan.log \
 	    scripts/check_floorplan.tcl || status=1; \
 	done; \
 	scripts/four_state/run.sh --selftest || status=1; \
 	scripts/four_state/run.sh || status=1; \
-	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_OUT=$(ECO1)/four_state scripts/four_state/run.sh || status=1; \
+	FOUR_STATE_DESIGN=$(ECO2)/design.json FOUR_STATE_OUT=$(ECO2)/four_state scripts/four_state/run.sh || status=1; \
 	$(MAKE) check-context || status=1; \
 	$(MAKE) check-mer-power || status=1; \
 	$(MAKE) check-eco1-counters || status=1; \
 	$(MAKE) check-eco1-status || status=1; \
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
-	scripts/scan_shift/run.sh $(ECO1) final || status=1; \
+	scripts/scan_shift/run.sh $(ECO2) final || status=1; \
 	scripts/scan_capture/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_capture/run.sh $(BUILD) final || status=1; \
-	scripts/scan_capture/run.sh $(ECO1) final || status=1; \
+	scripts/scan_capture/run.sh $(ECO2) final || status=1; \
 	$(MAKE) scan-enable || status=1; \
-	$(ECO1_MAKE) scan-enable || status=1; \
+	$(ECO2_MAKE) scan-enable || status=1; \
 	$(MAKE) check-clocks || status=1; \
-	$(MAKE) check-clocks CHECK_DB=$(ECO1)/final/final.odb CHECK_SPEF=$(ECO1)/final/$(DESIGN).slow.spef || status=1; \
-	scripts/views_timing/run.sh --selftest $(ECO1) || status=1; \
-	scripts/views_timing/run.sh $(ECO1) || status=1; \
+	$(MAKE) check-clocks CHECK_DB=$(ECO2)/final/final.odb CHECK_SPEF=$(ECO2)/final/$(DESIGN).slow.spef || status=1; \
+	scripts/views_timing/run.sh --selftest $(ECO2) || status=1; \
+	scripts/views_timing/run.sh $(ECO2) || status=1; \
 	wait $$base || status=1; \
 	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; \
 	wait $$change || status=1; \
-	tail -3 $(SIGNOFF_OUT)/$(DESIGN)_eco1.log; \
+	tail -3 $(SIGNOFF_OUT)/$(DESIGN)_eco2.log; \
 	exit $$status
 
 clean:
