@@ -1,15 +1,16 @@
 --- a/tb/chevrotain_tb.sv
 +++ b/tb/chevrotain_tb.sv
-@@ -207,6 +207,8 @@
+@@ -207,6 +207,9 @@
    longint       case_key[string];
    logic [13:0]  final_address[$];
    logic [31:0]  final_data[$];
 +  logic [8:0]   close_record_index[$];
 +  int           close_record_offers[$];
++  logic [8:0]   searched_record_index[$];
    longint       control_cycle[$];
    byte          control_op[$];
    logic [13:0]  control_address[$];
-@@ -215,6 +217,15 @@
+@@ -215,6 +218,15 @@
    logic [31:0]  stream_start_time;
    longint       stream_cycles;
  
@@ -25,7 +26,7 @@
    function automatic int open_case_file(input string name);
      int fd;
      fd = $fopen({case_dir, "/", name}, "r");
-@@ -249,7 +260,7 @@
+@@ -249,7 +261,7 @@
      longint      value;
      int          count;
  
@@ -34,16 +35,17 @@
      setup_op.delete();
      setup_address.delete();
      setup_data.delete();
-@@ -261,6 +272,8 @@
+@@ -261,6 +273,9 @@
      case_key.delete();
      final_address.delete();
      final_data.delete();
 +    close_record_index.delete();
 +    close_record_offers.delete();
++    searched_record_index.delete();
      control_cycle.delete();
      control_op.delete();
      control_address.delete();
-@@ -338,6 +351,14 @@
+@@ -338,6 +353,21 @@
          final_address.push_back(address[13:0]);
          final_data.push_back(data);
        end
@@ -55,22 +57,31 @@
 +        close_record_index.push_back(address[8:0]);
 +        close_record_offers.push_back(int'(data));
 +      end
++      else if (word == "searched_record") begin
++        if ($sscanf(line, "%s %h", word, address) != 2) begin
++          fail({"case.txt: unreadable searched_record line: ", line});
++          continue;
++        end
++        searched_record_index.push_back(address[8:0]);
++      end
        else begin
          if ($sscanf(line, "%s %h", word, value) != 2) begin
            fail({"case.txt: unreadable line: ", line});
-@@ -1218,7 +1239,11 @@
+@@ -1218,7 +1248,13 @@
  
    // One case from setup to records
    task automatic run_case(input string name, input ready_mode_t ready_mode);
 +    ready_mode_t report_mode;
      load_case(name);
 +
-+    // A closed burst is timed by its report, which a held stream would delay.
-+    report_mode = close_record_index.size() > 0 ? READY_HIGH : ready_mode;
++    // A closed or searched burst is timed by its report, which a held stream
++    // would delay.
++    report_mode = close_record_index.size() + searched_record_index.size() > 0 ? READY_HIGH
++                                                                                : ready_mode;
      watchdog_cycles = cycle + 4 * CLEAR_CYCLES + 20 * setup_op.size() + 40 * control_op.size()
                        + stream_cycles + case_key["drain_cycles"] + 80 * record_index.size()
                        + 20000;
-@@ -1227,13 +1252,14 @@
+@@ -1227,13 +1263,15 @@
      wait_clear_pass();
      apply_setup();
      open_reports(1'b0);
@@ -83,10 +94,11 @@
      report_ready_mode = READY_HIGH;
      check_reports_complete();
 +    check_closes();
++    check_searched();
      check_records();
      check_counters();
      axil_throttle = 1'b0;
-@@ -1437,7 +1463,7 @@
+@@ -1437,7 +1475,7 @@
      string word;
      bit    found;
      found = 1'b0;
@@ -95,7 +107,7 @@
      if (fd == 0) return 1'b0;
      while (next_data_line(fd, line)) begin
        if ($sscanf(line, "%s", word) == 1 && word == "edge_record") found = 1'b1;
-@@ -1586,6 +1612,91 @@
+@@ -1586,6 +1624,133 @@
      end
    endtask
  
@@ -184,12 +196,60 @@
 +    end
 +  endtask
 +
++  // A burst whose lead was met before its carrier fell silent runs its own
++  // jobs, so its entry is freed before the carrier stops. A close would free
++  // it after the stop.
++  task automatic check_searched();
++    int          report;
++    logic [1:0]  carrier;
++    longint      free_cycle;
++    longint      last_sample;
++    longint      stop_cycle;
++
++    foreach (searched_record_index[k]) begin
++      report = -1;
++      foreach (expected_report[i]) begin
++        if (expected_report[i][63:55] == searched_record_index[k]) report = i;
++      end
++      if (report < 0 || expected_seen_cycle[report] < 0) begin
++        fail($sformatf("searched burst of record %0d never reported", searched_record_index[k]));
++        continue;
++      end
++
++      carrier     = expected_report[report][54:53];
++      free_cycle  = expected_seen_cycle[report] - REPORT_AFTER_FREE;
++      last_sample = -1;
++      foreach (symbol_end[carrier][n]) begin
++        if (stream_first_cycle + symbol_end[carrier][n] < free_cycle) begin
++          last_sample = symbol_end[carrier][n];
++        end
++      end
++      stop_cycle = stream_first_cycle + last_sample + ADVANCE_AFTER_PORT + STOP_EDGES;
++      note($sformatf("record %0d carrier %0d: freed in %0d, carrier stops in cycle %0d",
++                     searched_record_index[k], carrier, free_cycle, stop_cycle));
++      if (last_sample < 0) begin
++        fail($sformatf("searched burst of record %0d: carrier %0d sent no symbol",
++                       searched_record_index[k], carrier));
++      end
++      else if (free_cycle >= stop_cycle) begin
++        fail($sformatf("searched burst of record %0d freed in cycle %0d, not before cycle %0d",
++                       searched_record_index[k], free_cycle, stop_cycle));
++      end
++    end
++  endtask
++
    // ---------------------------------------------------------------------------
    // Plan and register checks
    // ---------------------------------------------------------------------------
 --- a/design.json
 +++ b/design.json
-@@ -75,8 +75,8 @@
+@@ -70,13 +70,13 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=modulation",
+-      "+test=timing",
++      "+test=timing+stopped_resume",
+       "+test=frequency",
        "+test=missed+limits_signal+limits_weak",
        "+test=limits_plan+limits_alone+limits_edge",
        "+test=limits_context+limits_waveform",
@@ -202,7 +262,21 @@
        "+test=shared +case=workload"
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -133,10 +133,17 @@
+@@ -108,8 +108,11 @@
+                                                 burst alone: reports, records, counters, the
+                                                 figures of section 4
+ ``+test=modulation``                            QPSK, 8PSK and 16QAM at two levels 6 dB apart       DR-03
+-``+test=timing``                                timing offsets over one symbol in eighths and       DR-02
+-                                                up to 15.75 symbols
++``+test=timing+stopped_resume``                 timing offsets over one symbol in eighths and       DR-02, stopped carrier
++                                                up to 15.75 symbols. Then two carriers stopped      rule
++                                                together and resumed, with bursts closed in
++                                                ``WAIT_END`` and ``ALLOCATED`` and measured
++                                                after the resume (3.2)
+ ``+test=frequency``                             offsets over plus and minus 2 % at 6, 10 and        DR-01
+                                                 15 dB, several beyond the phase ambiguity
+ ``+test=missed+limits_signal+limits_weak``      planned slots with noise only: missed flag,         DR-13, detection
+@@ -133,10 +136,17 @@
                                                  ``STATUS`` bit 2 while bursts are in flight
                                                  and when idle, and a write taken once a poll
                                                  reads bit 2 as 0 (3.1)
@@ -224,7 +298,7 @@
  ``+test=reset_clk +case=timing``                nine ``rst_n`` resets in mid-traffic, a stop of     DR-04, DR-06, DR-08,
                                                  the walk by the run bit (section 5), then the       DR-15
                                                  whole case again
-@@ -317,6 +324,107 @@
+@@ -317,6 +327,174 @@
  No case drives a counter near 0xFFFF. The unit bench of the event counters
  checks the limit and the wrap instead.
  
@@ -245,6 +319,9 @@
 +unchanged. The generator fails when a lead condition is met or a wait starts
 +within 300 cycles of the start or end of a stop, and when a burst that the
 +plan allocates after the stream would be closed before the final reads end.
++A case can name the outcome of each plan entry (measured, missed, closed in
++``ALLOCATED`` or closed in ``WAIT_END``), and the generator then fails when
++the model gives another.
 +
 +The case ``stopped_clear`` has one 80-symbol QPSK burst on carrier 3, record
 +5, with its start time at cycle 2,800. Each carrier sends the two samples of
@@ -282,6 +359,40 @@
 +model's figures and the 22 of carrier 3 must report as missed, with
 +``CONTEXT_FULL`` at 0, ``BURSTS_MISSED`` at 22 and ``BURSTS_DONE`` at 88.
 +
++The case ``stopped_resume`` runs all four carriers at 15 Msym/s, carrier c
++in cycles 4k + c, with noise of 4 LSB rms and ``DETECT`` at 0x90. Carriers 1
++and 2 send nothing from cycle 2,991, right after a phase-1 sample of each,
++until cycles 12,600 and 13,400. Their counters last advance four edges after
++cycles 2,989 and 2,990, so they stop in cycles 11,186 and 11,187. Carrier 0
++has an 80-symbol QPSK burst every 2,200 cycles from cycle 300, and carrier 3
++every 2,200 cycles from cycle 1,400, besides one at cycle 300. These are all
++measured. The bursts of carriers 1 and 2 are listed below, with their start
++cycles. Every burst other than the two slots of noise has its unique word up
++to 4 symbols from the nominal start, a frequency offset up to 1 % and an
++Es/N0 of about 20 dB.
++
++======  =======  ======  ===============================================  ==================================
++Record  Carrier  Start   Burst                                            Outcome
++======  =======  ======  ===============================================  ==================================
++451     1        300     80 symbols                                       measured
++452     2        300     80 symbols                                       measured
++460     1        1,970   256 symbols, with 128 symbols from its nominal   found, closed in ``WAIT_END`` at
++                         start sent before the silence                    the stop
++461     2        2,603   80-symbol slot of noise, whose search lead is    missed by the estimator and freed
++                         met by the last symbol before the silence        before the stop
++462     2        5,000   80-symbol slot of noise, allocated during the    closed in ``ALLOCATED`` at the
++                         silence                                          stop
++463     1        14,600  80 symbols                                       measured
++464     2        15,200  80 symbols                                       measured
++======  =======  ======  ===============================================  ==================================
++
++Record 460 first takes the figures of the burst of carrier 3 at cycle 300.
++The close must then add one to ``missed``, set ``flags_last`` to missed and
++leave every other field as it is, ``freq_last``, ``timing_last`` and
++``amp_last`` among them, while the report of the closed burst shows the
++missed flag with every figure 0. Run stays 1. The case gives 24 reports,
++and ``BURSTS_DONE`` must read 24, ``BURSTS_MISSED`` 3 and the others 0.
++
 +Each ``close_record`` line of ``case.txt`` names a closed burst and the
 +number n of offers that may stand in the way of its close and its MER job,
 +two for each other burst in flight within 300 cycles of the close by the
@@ -298,9 +409,19 @@
 +the MER unit to pass on a missed burst and free its entry, and the bench
 +allows 32 cycles for it.
 +
-+Both runs fail on the RTL of change 1 alone and pass with change 2, as listed
-+below. The count of 24 in ``CONTEXT_FULL`` was read from a build of the bench
-+that prints every error, since the run stops printing after 40.
++Each ``searched_record`` line names a burst that is not closed although its
++carrier falls silent while it is in flight and stops during the stream. The
++generator writes one when the carrier's last advance before a stop lies
++between the burst's allocation and its free by the schedule estimate, and
++fails when that free lies within 300 cycles of the stop. The bench requires
++f < s, with f and s found as for a closed burst, because a close would free
++the entry only after the stop. The report alone cannot tell the two apart,
++since a burst closed in ``ALLOCATED`` and one missed by the estimator give
++the same report and record.
++
++The three runs fail on the RTL of change 1 alone and pass with change 2, as
++listed below. The count of 24 in ``CONTEXT_FULL`` was read from a build of
++the bench that prints every error, since the run stops printing after 40.
 +
 +=========================================  ==============================================  ==============================================
 +Run                                        RTL of change 1                                 RTL of change 2
@@ -313,6 +434,12 @@
 +                                           come, ``CONTEXT_FULL`` reads 24, and the 18     24 and 57 cycles after the stop, and every
 +                                           bursts of carriers 0 to 2 in slots 16 to 21     later one 34 cycles after its allocation.
 +                                           are not allocated.
++``+test=timing+stopped_resume``            fails with 9 errors. The burst of record 460    passes. The bursts of records 460 and 462 are
++                                           waits in ``WAIT_END`` until carrier 1 resumes   freed 35 and 67 cycles after their stops, and
++                                           and reports figures, that of record 462 is      that of record 461 7,599 cycles before its
++                                           searched once carrier 2 resumes and freed in    stop.
++                                           cycle 14,166, record 460 differs and
++                                           ``BURSTS_MISSED`` reads 2.
 +=========================================  ==============================================  ==============================================
 +
 +The close bound was checked once on two faulty copies of the RTL of change 2,
@@ -323,11 +450,25 @@
 +before it. In ``stopped_load`` these are the only errors, since the reports,
 +records and counters come out as expected.
 +
-+The cases leave parts of the rule unchecked. No burst is closed in
-+``WAIT_END``, no stopped carrier resumes, no entry meets its lead condition
-+while its carrier is stopped, and the counts after a ``clk`` reset are not
-+tested. The bench sees the free and not the close, so a close up to 23 cycles
-+early passes.
++Two more faulty copies of the RTL of change 2 were run once through all
++twelve runs. In the first, the check of an entry in ``WAIT_END`` ignores the
++stopped state. ``+test=timing+stopped_resume`` then fails with 8 errors, the
++errors of the RTL of change 1 less that of record 462, while the runs of
++``stopped_clear`` and ``stopped_load`` pass. In the second, the search lead
++needs 50 symbols in place of 49. Only ``+test=timing+stopped_resume`` fails,
++with the one error of its ``searched_record`` check: the burst of record 461
++waits until the stop, is closed and is freed 29 cycles after it. No other
++check of the bench finds this fault.
++
++The cases leave parts of the rule unchecked. No entry meets its lead
++condition while its carrier is stopped. That needs an engine wait of more
++than 8,193 cycles after the advance that met the lead, while a search with
++all 15 other entries ahead of it waits about 5,000 cycles by the schedule
++estimate (330 cycles a search). The burst of record 461 is the nearest case
++that the generator can place. No wait starts within 300 cycles of a resume,
++at most two carriers are stopped at once, and the counts after a ``clk``
++reset are not tested. The bench sees the free and not the close, so a close
++up to 23 cycles early passes.
 +
  4 Figures
  =========
