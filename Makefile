@@ -296,6 +296,13 @@ $(ECO2)/design.json: $(ECO2)/source/design.json
 eco2: $(ECO2)/design.json
 	cd $(ECO2)/source && $(MAKE) --no-print-directory -f $(CURDIR)/Makefile BUILD=$(abspath $(ECO2)) gds
 
+# Layout picture of change 2. It is drawn from the patched copy, where the
+# final database's stage inputs are those of change 2.
+.PHONY: eco2-image
+eco2-image: $(ECO2)/design.json
+	cd $(ECO2)/source && $(MAKE) --no-print-directory -f $(CURDIR)/Makefile BUILD=$(abspath $(ECO2)) \
+	  $(abspath $(ECO2))/final/final.png
+
 # The bench cases of changes 1 and 2, from the patched model
 eco2-cases: $(ECO2)/source/design.json
 	cd $(ECO2)/source && python3 model/generate_cases.py
