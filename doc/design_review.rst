@@ -199,6 +199,31 @@ R-20    change 1's patch and repair scripts         low       the layout record,
         locked legalization and reroute                       are procedures of ``flow/eco1_lib.tcl``
 ======  ==========================================  ========  ==============================================  ==========================
 
+The findings of the review of release 1.3 are listed in the table below.
+r20 is the release run of 1.4 (``runs/r20_release_1.4.rst``).
+
+======  ==========================================  ========  ==============================================  ==========================
+ID      Failing case                                Severity  Fix                                             Covered by
+======  ==========================================  ========  ==============================================  ==========================
+R-21    a burst whose carrier stops delivering      high      change 2: a carrier whose counter does not      ``stopped_clear``,
+        samples waits in ALLOCATED or WAIT_END                advance within 8,191 cycles is stopped, and     ``stopped_load`` and
+        for ever: ``STATUS`` bit 2 stays 1, the               a burst that waits for its ring data is         ``stopped_resume``, which
+        waveform table cannot be written, and 16              closed as missed (specification, sections       fail on change 1's RTL;
+        such bursts refuse every later burst                  3.1 and 3.4). Changes 1 and 2 are laid out      r19 and r20
+        of the other carriers                                 afresh, since the close needs new flip-flops
+R-22    the size limit had been set to the          medium    none in the design: the limit is the            size check on both
+        frozen netlist's count, so the size check             requirement's 31,000 cells again, and the       configurations (r20),
+        passed while the block holds 2.4 times                miss stands in ``signoff/pending`` and the      ``signoff/pending``
+        the requirement's cells                               README with its cause (specification, 1)
+R-23    change 1's bounds on its patch were         medium    the bounds set before the trials are restored   ``signoff/pending``,
+        raised after its trial to the measured                (400 cells added, 1,000 nets rerouted) and      specification, 6.2
+        483 cells and 1,154 nets                              the misses are listed with r18's figures
+R-24    the specification said that a write of 0    low       the walk stops two cycles after run falls,      none needed, documents
+        to run stops the walk at once, gave the               and an entry compared in those cycles may       only
+        Metal5 pitch as 50.4 um, and left ten                 still be allocated; the grid as built; ten
+        timing and load rules open                            more rules given in cycles, edges or limits
+======  ==========================================  ========  ==============================================  ==========================
+
 2 Budgets rechecked
 ===================
 

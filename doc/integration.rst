@@ -15,16 +15,14 @@ Chevrotain-BML integration notes
 fast corners, the scan-inserted netlist, SPEF of both corners, SDC by mode,
 a scan description and the pin-order file ``pins/chevrotain.pins``. The
 chip places one instance. Every view is built by ``make`` from the
-repository (section 9). The views of ``views/`` are those of release 1.3 (commit d062961): change
-1's final database of run y1 (``runs/y1_y2_change1_paths.rst``), which
-y2 and the release run r18 (``runs/r18_release_1.3.rst``) repeated byte for
-byte at other checkout paths, and which r18 signed off. Release 1.2 (commit
-0a34c0c) carries the views of its release run r17, which differ from y1's only in Liberty values (up to 2.88 ps slow, 0.81 ps fast) and the
-reference register named in the SDC views. Change 1 kept the ports, pins,
-outline and clock trees, so the LEF is that of release 1.1, and the scan
-description differs from it only by the pin values of the capture mode.
-Each Liberty model is written in an OpenROAD
-session with only its own corner loaded. Figures below name their run.
+repository (section 9). The views of ``views/`` are those of release 1.4:
+the final database of changes 1 and 2, laid out afresh by the base's flow
+in run r19 (``runs/r19_change2_layout.rst``) and signed off by the release
+run r20 (``runs/r20_release_1.4.rst``). The layout keeps the ports, pin
+shapes, pin order and outline of release 1.1, so the LEF's pins are
+unchanged, while its cells, clock trees and scan chains are new. Each
+Liberty model is written in an OpenROAD session with only its own corner
+loaded. Figures below name their run.
 
 2 Views
 =======
@@ -122,22 +120,20 @@ arrival taken midway between early and late.
 =============  ===========  ===========================================
 Clock          Mean         Least and greatest register arrival
 =============  ===========  ===========================================
-``clk``        1.770 ns     1.575 ns and 1.968 ns (9,574 registers)
-``axil_clk``   1.803 ns     1.757 ns and 1.831 ns (110 registers)
+``clk``        1.766 ns     1.581 ns and 2.077 ns (9,629 registers)
+``axil_clk``   1.811 ns     1.770 ns and 1.832 ns (110 registers)
 =============  ===========  ===========================================
 
-These are the figures of the final database of run r14, release 1.1,
-measured by ``make clock-latency`` at the slow corner. Release 1.0 read
-3.363 ns and 3.632 ns. The sign-off clock check on the same database gives
-the register means at the other corners: ``clk`` 1.157 ns typical and 0.801 ns fast, ``axil_clk`` 1.126 ns
-typical and 0.764 ns fast. The
-registers' arrivals spread over 0.394 ns for ``clk`` and 0.075 ns for
-``axil_clk``, and sign-off reads a clock skew of 0.394 ns, a port skew of 0.195 ns and a
-clock slew of 102.3 ps at the typical corner. The SRAM clock pins are clocked 1.165 to
-1.497 ns after the port, ahead of the registers.
+These are the figures of change 2's final database of run r19, from its
+final stage at the slow corner. The sign-off clock check on the same
+database gives the register means at the other corners: ``clk`` 1.162 ns
+typical and 0.813 ns fast, ``axil_clk`` 1.131 ns typical and 0.766 ns fast.
+The registers' arrivals spread over 0.496 ns for ``clk`` and 0.062 ns for
+``axil_clk``, and sign-off reads a clock skew of 0.496 ns, a port skew of
+0.279 ns and a clock slew of 103.6 ps at the typical corner.
 
 The chip's tree must deliver both pins with the same latency, so that the
-two means stay 0.033 ns apart as in the block. The Liberty models carry
+two means stay 0.045 ns apart as in the block. The Liberty models carry
 these delays on their clock arcs. The split of the latency by tree stage is
 recorded in ``runs/r14_release_1.1.rst``.
 
@@ -299,10 +295,10 @@ chip's fill, which must also cover the block.
 ====================
 
 ``make gds`` builds the base design of release 1.1 from the RTL to GDS in
-``build/``, and ``make eco1-gds`` places and routes change 1 into a copy of
-its final database in ``build/eco1/``. ``make views`` writes the views of
-change 1 into ``build/eco1/views/``, and ``make views-commit`` copies the
-small ones into ``views/``. ``make signoff`` builds all of these and runs
+``build/``, and ``make eco2`` builds changes 1 and 2 from their patched
+copy to GDS in ``build/eco2/``. ``make views`` writes the views of change 2
+into ``build/eco2/views/``, and ``make views-commit`` copies the small ones
+into ``views/``. ``make signoff`` builds all of these and runs
 the project's checks and the sign-off command on both databases. Each stage saves its database and runs again
 only when the content of its inputs changes. The views follow the same
 rule, so a new checkout over a built folder writes none of them again.
@@ -346,3 +342,30 @@ signs off the capture cycle at both corners. Its Liberty models were timed
 against the flat layout in all three modes in r18, at most 0.0022 ns
 apart. The Liberty values differ from release 1.2's by at most 2.88 ps
 (slow) and 0.81 ps (fast), from the routing of a few nets (section 1).
+
+12 Changes of release 1.4
+=========================
+
+Release 1.4 holds changes 1 and 2, laid out afresh on the outline, pins and
+pin order of release 1.1. The chip's floorplan and pin connections are
+unchanged. The Liberty models, the SDC views and the scan description are
+new, and the chains keep their ports and their order by placement. What
+software and the data mover see is listed below.
+
+==========================  ===================================================
+Item                        Release 1.4
+==========================  ===================================================
+carrier rate                a carrier in service delivers each symbol within
+                            8,191 ``clk`` cycles of the one before (at least
+                            14.7 ksym/s when evenly spaced)
+stopped carrier             a burst that waits for ring data of a carrier that
+                            delivered nothing for 8,191 cycles is closed as
+                            missed within 8,212 cycles of its last symbol, then
+                            logged and reported with the missed flag
+``BURSTS_MISSED``           counts the bursts closed for a stopped carrier too
+``STATUS`` bit 2            falls once every burst of a stopped carrier is
+                            closed and logged, so the waveform table can be
+                            written after run is cleared
+==========================  ===================================================
+
+Changes 1 and 2 behave as release 1.2 in every other respect (section 10).

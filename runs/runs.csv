@@ -56,3 +56,10 @@ r17,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,r17
 y1,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,y1_y2_change1_paths.rst
 r18,final,frozen 2368.80 x 1769.04,0.142,0.000,0.063,,0,,1445440,58,r18_release_1.3.rst
 r18,change 1 final,frozen 2368.80 x 1769.04,0.122,0.000,0.053,,0,,1448670,58,r18_release_1.3.rst
+r19,final,frozen 2368.80 x 1769.04,0.140,0.000,0.072,,,,,58,r19_change2_layout.rst
+r19,change 2 synthesis,,,,,,,74997,,,r19_change2_layout.rst
+r19,change 2 placement,frozen 2368.80 x 1769.04,-0.912,-18.717,-0.635,,,,,,r19_change2_layout.rst
+r19,change 2 clock tree,frozen 2368.80 x 1769.04,0.033,0.000,0.099,,,,,,r19_change2_layout.rst
+r19,change 2 global route,frozen 2368.80 x 1769.04,-0.104,-0.185,0.100,0,,,,,r19_change2_layout.rst
+r19,change 2 routed extracted,frozen 2368.80 x 1769.04,-0.140,-0.421,0.026,,0,,,,r19_change2_layout.rst
+r19,change 2 final,frozen 2368.80 x 1769.04,0.131,0.000,0.061,,0,94028,1457486,58.2,r19_change2_layout.rst
