@@ -424,8 +424,9 @@ check-context:
 # are built side by side, and so are the two sign-off runs while the own
 # checks run. Every check runs even when an earlier one fails; the target
 # then fails. The views are built first, since the sign-off of change 2
-# compares the committed views with them. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from a clean run.
+# compares the committed views with them. Each capture simulation reads the
+# scan description of its own database, since the committed one is change
+# 2's. SIGNOFF_FLAGS=--record renews runs/signoff.csv from a clean run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff
 signoff:
@@ -452,9 +453,10 @@ signoff:
 	scripts/scan_shift/run.sh --selftest $(BUILD) || status=1; \
 	scripts/scan_shift/run.sh $(BUILD) final || status=1; \
 	scripts/scan_shift/run.sh $(ECO2) final || status=1; \
-	scripts/scan_capture/run.sh --selftest $(BUILD) || status=1; \
-	scripts/scan_capture/run.sh $(BUILD) final || status=1; \
-	scripts/scan_capture/run.sh $(ECO2) final || status=1; \
+	$(MAKE) $(VIEWS)/$(DESIGN).scan.json || status=1; \
+	SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN).scan.json scripts/scan_capture/run.sh --selftest $(BUILD) || status=1; \
+	SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN).scan.json scripts/scan_capture/run.sh $(BUILD) final || status=1; \
+	SCAN_DESCRIPTION=$(ECO2)/views/$(DESIGN).scan.json scripts/scan_capture/run.sh $(ECO2) final || status=1; \
 	$(MAKE) scan-enable || status=1; \
 	$(ECO2_MAKE) scan-enable || status=1; \
 	$(MAKE) check-clocks || status=1; \
