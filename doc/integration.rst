@@ -92,7 +92,10 @@ fast model, in either mode (the committed models of release 1.0 read
 0.323 ns and 0.114 ns on r11). On change 1's final database of release 1.2,
 ``make views-check`` read at most 0.0021 ns more setup slack through the
 models (``m_axis_report_tready``) and 0.0008 ns more hold slack
-(``frame_time[13]``), in each of the three modes at both corners.
+(``frame_time[13]``), in each of the three modes at both corners. On
+change 2's final database of release 1.4 (r20) no port reads more than
+0.003 ns more slack through the models, in each of the three modes at both
+corners.
 
 3 Pins
 ======
@@ -187,8 +190,8 @@ registers give, so the registers that capture their read data hold values
 that a pattern must not compare.
 
 The worst ``capture`` slacks of the base's final database and of change
-1's, from the sign-off of each configuration in the release run r18, are
-listed below.
+1's, from the sign-off of each configuration in the release run r18, and
+of change 2's from r20, are listed below.
 The register paths are those of ``func`` on a 40 ns period, so setup is
 bound by the reset wire from ``rst_n`` to the clear pin of
 ``u_context.entry[366]`` within its 20 ns (on change 1 at the slow corner,
@@ -204,6 +207,8 @@ base (release 1.1)        slow    +14.416     +0.225
 \                         fast    +17.830     +0.063
 change 1 (release 1.3)    slow    +14.387     +0.224
 \                         fast    +17.820     +0.053
+change 2 (release 1.4)    slow    +14.096     +0.247
+\                         fast    +17.689     +0.061
 ========================  ======  ==========  =========
 
 ``scan_en`` drives the scan enable pin of all 9,684 scan flip-flops and
@@ -211,7 +216,8 @@ change 1 (release 1.3)    slow    +14.387     +0.224
 (``flow/scan_enable.tcl``), built again over the gate clones once the
 clock tree is built, which replaces the chain of 75 buffers that the
 timing-driven placement strung across the die in release 1.0. Later
-repairs add buffers on some long branches, up to 15 on a path in r14. No mode
+repairs add buffers on some long branches, up to 15 on a path in r14 and
+17 on change 2 (r20, settled at 3.671 ns). No mode
 times it switching, so ``make scan-enable`` measures its settle time at the
 slow corner in ``shift``, from an edge at the block's port, and fails where
 a pin settles later than the tester's hold. The figures are given below.
@@ -264,6 +270,7 @@ Feed                                            ``VDD``      ``VSS``
 along every TopMetal1 strap (r11 sign-off)      0.053%       0.082%
 at the TopMetal2 crossings (r11)                0.054%       0.083%
 at the TopMetal2 crossings (r14 sign-off)       0.054%       0.117%
+change 2 at the TopMetal2 crossings (r20)       0.054%       0.064%
 ==============================================  ===========  ===========
 
 The limit of 3% per rail is shared with the chip grid. A chip grid of
