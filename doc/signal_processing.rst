@@ -663,10 +663,10 @@ cycles: 415 cycles at 640 symbols and 515 cycles at 800.
 
 The limit of 550 cycles binds every burst that meets no contention. From the
 last postamble sample of such a burst at the port, the postamble lead costs
-two symbols (16 cycles), the port pipeline about 4, each of the two dispatches
-by the scheduler's scan up to 16, the postamble job 42, the MER unit
-``351 + 0.63 (L - 536)`` and the log update 12. The latency is therefore at
-most about ``457 + 0.63 (L - 536)`` cycles, which meets 550 cycles up to
+two symbols (16 cycles at 15 Msym/s), the port pipeline about 4, each of the
+two dispatches by the scheduler's scan up to 16, the postamble job 42, the MER
+unit ``351 + 0.63 (L - 536)`` and the log update 12. The latency is therefore
+at most about ``457 + 0.63 (L - 536)`` cycles, which meets 550 cycles up to
 ``L`` = 686. The waveform table accepts 640 symbols at most, which leaves 29
 cycles for the error of the estimate. The ``workload`` case ends with one
 640-symbol burst alone and measured 503 cycles for it on the RTL with

@@ -475,13 +475,15 @@ A report enters the queue in the cycle its record is written. The first
 report after a ``clk`` reset carries sequence 0.
 
 The record of a burst that meets no contention is written within 550 cycles of
-its last postamble sample at ``s_axis_sample``. A burst meets no contention
-when no other burst is in the block between its own last postamble sample and
-its record write, that is, when no other burst has arrived at the port and not
-yet had its record written in that time. A burst that meets contention waits
-for the jobs ahead of it, and four bursts closing in one slot clear within the
-shortest slot of 4,400 cycles. For a burst that the correlator places later
-than it lies, the 550 cycles count from the last postamble sample at its found
+its last postamble sample at ``s_axis_sample``. When the two symbols of the
+postamble lead (signal processing section 3.3) take longer than 16 cycles to
+arrive, the excess is added. A burst meets no contention when no other burst
+is in the block between its own last postamble sample and its record write,
+that is, when no other burst has arrived at the port and not yet had its
+record written in that time. A burst that meets contention waits for the jobs
+ahead of it, and four bursts closing in one slot clear within the shortest
+slot of 4,400 cycles. For a burst that the correlator places later than it
+lies, the 550 cycles count from the last postamble sample at its found
 position (start field plus length).
 
 Bursts of one carrier start at least 4,400 ticks apart, the shortest slot.

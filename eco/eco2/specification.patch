@@ -1,3 +1,35 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -92,6 +92,7 @@
+ 0x0028              ``CONTEXT_FULL``      RO      [15:0] due bursts not allocated
+ 0x002C              ``REPORTS_DROPPED``   RO      [15:0] reports lost to a full queue
+ 0x0030              ``BURSTS_MISSED``     RO      [15:0] bursts whose unique word was not found
++                                                  or that were closed for a stopped carrier
+ 0x0034              ``BURSTS_FLAGGED``    RO      [15:0] bursts with an overrun or a slip
+ 0x0040 to 0x005C    ``WAVEFORM[0..7]``    RW      [9:0] length, [13:12] modulation
+ 0x0800 to 0x0FFC    ``PLAN[0..511]``      RW      plan word of entry (address - 0x0800) / 4
+@@ -180,6 +181,9 @@
+ cycle in which ``frame_time`` equals its start time (signal processing
+ section 3.1, specification section 3.2).
+ 
++A carrier is in service while each advance of its symbol counter follows the
++one before within 8,191 ``clk`` cycles (specification section 3.1).
++
+ Each burst, missed or not, gives one report word in the cycle its record is
+ written. The report queue holds four words. ``m_axis_report_tdata`` is the
+ oldest word and ``m_axis_report_tvalid`` is high while the queue holds one.
+@@ -202,6 +206,11 @@
+                                                                                    section 6.7) and is logged and reported
+ Context file                    17th burst in flight                               not allocated, counted in ``CONTEXT_FULL``, the
+                                                                                    walk goes on
++Context file                    burst waiting for ring data of a stopped carrier   closed as missed within 8,212 cycles of the
++                                                                                   carrier's last counter advance, 16 more for each
++                                                                                   other offer in the way, then logged, counted in
++                                                                                   ``BURSTS_MISSED`` and reported with the missed flag
++                                                                                   (specification section 3.4)
+ Context file, W0 and W1         scheduler and an engine writing one entry          cannot happen: each entry is owned by one unit, as
+                                                                                    its state says. An assertion in the RTL checks it.
+ Context file, W1                two or three engines writing in one cycle          fixed order MER unit, estimator, correlator; the
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -240,6 +240,16 @@
