@@ -32,9 +32,9 @@ scan_inputs      := $(BUILD)/pins/pins.odb flow/scan.tcl $(LIBRARY) $(SDC)
 pdn_inputs       := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LIBRARY)
 place_inputs     := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_enable.tcl flow/scan_stitch.tcl $(LIBRARY) $(SDC)
 cts_inputs       := $(BUILD)/place/place.odb flow/cts.tcl flow/scan_enable.tcl $(LIBRARY) $(SDC)
-grt_inputs       := $(BUILD)/cts/cts.odb flow/grt.tcl $(LIBRARY) $(SDC)
+grt_inputs       := $(BUILD)/cts/cts.odb flow/grt.tcl flow/diodes.tcl $(LIBRARY) $(SDC)
 route_inputs     := $(BUILD)/grt/grt.odb flow/route.tcl $(LIBRARY) $(SDC)
-eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/clock_repair.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/diodes.tcl flow/clock_repair.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 final_inputs     := $(BUILD)/eco/eco.odb flow/final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 
 STAGES := floorplan macros pins scan pdn place cts grt route eco final
@@ -340,6 +340,7 @@ ci:
 	scripts/four_state/run.sh
 	$(MAKE) check-context
 	$(MAKE) check-mer-power
+	scripts/antenna_strict/run.sh --selftest $(BUILD)/antenna_selftest
 	$(MAKE) ci-flow
 
 # CI runs the flow through placement, the flow's own checks and the early
@@ -407,6 +408,14 @@ scan-enable:
 	SCAN_ENABLE_DB=$(BUILD)/final/final.odb SCAN_ENABLE_HOLD_NS=$(SCAN_ENABLE_HOLD_NS) \
 	  openroad -no_init -no_splash -exit -threads 4 -log $(BUILD)/final/scan_enable.log scripts/scan_enable_settle.tcl
 
+# Antenna ratios of the final GDS with a diode counted from the layer that
+# joins it (scripts/antenna_strict/run.sh), after the check's self-test
+.PHONY: check-antenna
+check-antenna:
+	@$(call measured_files,$(BUILD)/final/final.odb,$(BUILD)/final/$(DESIGN).gds,check-antenna)
+	scripts/antenna_strict/run.sh --selftest $(BUILD)/final/antenna_selftest
+	scripts/antenna_strict/run.sh $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/antenna $(BUILD)/final/final.odb
+
 # Unit bench of the MER unit's power sums, after its self-test
 .PHONY: check-mer-power
 check-mer-power:
@@ -420,13 +429,14 @@ check-context:
 	tests/context/run.sh $(BUILD)/context
 
 # The sign-off command on the base design and on change 2, and the project's
-# own checks of what it leaves out, on both final databases. The two layouts
-# are built side by side, and so are the two sign-off runs while the own
-# checks run. Every check runs even when an earlier one fails; the target
-# then fails. The views are built first, since the sign-off of change 2
-# compares the committed views with them. Each capture simulation reads the
-# scan description of its own database, since the committed one is change
-# 2's. SIGNOFF_FLAGS=--record renews runs/signoff.csv from a clean run.
+# own checks of what it leaves out, on both final databases and GDS files.
+# The two layouts are built side by side, and so are the two sign-off runs
+# and the two antenna checks while the other own checks run. Every check
+# runs even when an earlier one fails; the target then fails. The views are
+# built first, since the sign-off of change 2 compares the committed views
+# with them. Each capture simulation reads the scan description of its own
+# database, since the committed one is change 2's. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from a clean run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff
 signoff:
@@ -438,6 +448,8 @@ signoff:
 	  > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & base=$$!; \
 	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN)_eco2 $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT)/$(DESIGN)_eco2.log 2>&1 & change=$$!; \
+	$(MAKE) check-antenna > $(SIGNOFF_OUT)/antenna.log 2>&1 & base_antenna=$$!; \
+	$(ECO2_MAKE) check-antenna > $(SIGNOFF_OUT)/antenna_eco2.log 2>&1 & change_antenna=$$!; \
 	tests/check_floorplan_selftest.sh || status=1; \
 	for folder in $(BUILD) $(ECO2); do \
 	  CHECK_DB=$$folder/final/final.odb $(OPENROAD) -log $$folder/final/check_floorplan.log \
@@ -463,6 +475,10 @@ signoff:
 	$(MAKE) check-clocks CHECK_DB=$(ECO2)/final/final.odb CHECK_SPEF=$(ECO2)/final/$(DESIGN).slow.spef || status=1; \
 	scripts/views_timing/run.sh --selftest $(ECO2) || status=1; \
 	scripts/views_timing/run.sh $(ECO2) || status=1; \
+	wait $$base_antenna || status=1; \
+	tail -2 $(SIGNOFF_OUT)/antenna.log; \
+	wait $$change_antenna || status=1; \
+	tail -2 $(SIGNOFF_OUT)/antenna_eco2.log; \
 	wait $$base || status=1; \
 	tail -3 $(SIGNOFF_OUT)/$(DESIGN).log; \
 	wait $$change || status=1; \

@@ -659,6 +659,10 @@ the sample stream and ``frame_time`` pipeline registers from the south pins
 to the packer. The service band south of the log SRAMs holds the log writer,
 the report queue and the port registers. Each macro keeps 30 um of
 placement keep-out along its pin edge and 10 um along its other edges.
+Each SRAM input that no tie cell drives has an antenna diode on its net
+just outside that keep-out, and each gate that an SRAM output drives has
+one beside it, since the macros' LEFs leave out most of their inner wire
+and gates.
 
 5.3 Power grid
 --------------

@@ -582,6 +582,33 @@ flip-flops directly, which a tester cannot. Outputs are not compared, the
 capture is not timed, only one capture edge is given, the reset ports stay
 inactive and the SRAM contents are set by the bench.
 
+9.6 Antenna ratios of the GDS
+-----------------------------
+
+The sign-off command's antenna check reads the routed database, where an
+SRAM pin carries the gate and metal areas of the macro's LEF and not the
+wire and gates inside the macro. The kit's antenna deck reads the GDS, but
+counts a driver or diode on a net at every layer once any layer joins it.
+``scripts/antenna_strict/run.sh GDS OUT [ODB]`` runs a copy of the kit's
+deck, made at run time, in which a driver or diode protects a gate only
+from the layer whose metal joins them, on the top cell of the GDS. It fails
+on every gate that the copy reports (cumulative metal ratio of 200 and
+the deck's other antenna rules), and names the cell over each gate when
+given the database. It also fails when one of the four edits of the deck
+does not take, when KLayout fails, runs over three hours or stops before
+the deck's last rule, and when a report item cannot be read. ``make
+check-antenna`` runs it on ``FOLDER/final/chevrotain.gds`` after its
+self-test, and ``make signoff`` runs that on the base and on change 2.
+
+The self-test (``--selftest OUT``) writes the layout of
+``tests/cases/antenna/antenna_cases.py``: four gates of 0.5 um2, three
+joined to a Metal3 wire of 200 um2 and one to 20 um2. One has no diode, one
+a diode joined on Metal1 and one a diode joined only through Metal4. It
+passes only when the copy reports exactly the gate without a diode and the
+gate whose diode joins on Metal4, each from Metal3 at a ratio of 401.25;
+when the kit's deck reports the gate without a diode alone; and when the
+check fails on that layout.
+
 10 Coverage and mutants
 =======================
 

@@ -4,6 +4,7 @@
 
 source flow/lib.tcl
 source flow/budgets.tcl
+source flow/diodes.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 flow_begin eco $from
 flow_read_sdc 1
@@ -98,7 +99,6 @@ dict for {name sinks} $slow_sinks {
 set count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
     set name [$inst getName]/[[$iterm getMTerm] getName]
@@ -114,17 +114,7 @@ foreach inst [$block getInsts] {
       continue
     }
     # Out from the macro edge nearest the pin
-    set pin_box [$iterm getBBox]
-    set x [dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set y [dbu_to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set offset [expr {$flow(pin_keepout_um) + 2.0}]
-    set edges [list \
-      [expr {$y - [dbu_to_um [$box yMin]]}] y [expr {[dbu_to_um [$box yMin]] - $offset}] \
-      [expr {[dbu_to_um [$box yMax]] - $y}] y [expr {[dbu_to_um [$box yMax]] + $offset}] \
-      [expr {$x - [dbu_to_um [$box xMin]]}] x [expr {[dbu_to_um [$box xMin]] - $offset}] \
-      [expr {[dbu_to_um [$box xMax]] - $x}] x [expr {[dbu_to_um [$box xMax]] + $offset}]]
-    lassign [lrange [lsort -real -stride 3 -index 0 $edges] 1 2] axis value
-    set $axis $value
+    lassign [pin_outside_point $iterm [expr {$flow(pin_keepout_um) + 2.0}]] x y
     incr count
     insert_buffer -buffer_cell $flow(eco_sram_buffer) -net [get_nets -of_objects [get_pins $name]] \
       {*}$loads -location [list $x $y] -buffer_name eco_sram_$count -net_name eco_sram_${count}_net
@@ -141,6 +131,9 @@ flow_input_reference both
 # repair_design is left out here. Without estimates for the wires that it
 # adds, it took a fanout buffer with a 1.18 ns slew for a good one.
 repair_timing -hold -hold_margin $flow(eco_hold_margin_ns) -verbose
+
+# SRAM pins whose nets the repairs split get their diodes again.
+pin_diodes ${from}_pin_diode
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -204,5 +197,6 @@ check_antennas -report_file $flow(dir)/${from}_antenna.rpt
 filler_placement $flow(fill_cells)
 global_connect
 check_placement -verbose
+pin_diodes_report $flow(dir)/${from}_pin_diodes.rpt
 flow_report_design eco
 flow_save

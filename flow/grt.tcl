@@ -6,6 +6,15 @@ source flow/lib.tcl
 flow_begin grt cts
 flow_read_sdc 1
 set_dont_use $flow(dont_use)
+source flow/diodes.tcl
+
+# =============================================================================
+# Diodes at the SRAM pins
+# =============================================================================
+
+pin_diodes grt_pin_diode
+detailed_placement
+global_connect
 
 # =============================================================================
 # Global routing
@@ -38,13 +47,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $flow(setup_margin_ns) -repair_tns 100
 repair_timing -hold -hold_margin $flow(hold_margin_ns)
 global_route -start_incremental
+pin_diodes grt_repair_pin_diode
 detailed_placement
+global_connect
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow(dir)/congestion_repaired.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $flow(antenna_margin)
 check_placement -verbose
 check_antennas -report_file $flow(dir)/antenna.rpt
+pin_diodes_report $flow(dir)/pin_diodes.rpt
 
 # =============================================================================
 # Filler
