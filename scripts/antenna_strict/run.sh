@@ -55,13 +55,16 @@ make_deck() {
   grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" "$deck" || fail "the layer ratios do not read the diode in $deck"
 }
 
-# Runs a deck on a GDS and lists its findings in a table.
+# Runs a deck on a GDS and lists its findings in a table. KLayout writes
+# no report to a relative path, so every path is made absolute.
 run_deck() {
-  local deck=$1 gds=$2 top=$3 dir=$4 name=$5
+  local deck gds top=$3 dir name=$5
+  deck=$(realpath "$1") && gds=$(realpath "$2") && dir=$(realpath "$4") || fail "no $1, $2 or $4"
   rm -f "$dir/$name.lyrdb" "$dir/$name.txt"
   timeout 10800 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$dir/$name.lyrdb" \
     -rd threads="${ANTENNA_THREADS:-4}" > "$dir/$name.log" 2>&1 || fail "klayout failed or timed out, see $dir/$name.log"
   grep -q "Executing rule Ant.i" "$dir/$name.log" || fail "the deck did not reach its last rule, see $dir/$name.log"
+  [ -f "$dir/$name.lyrdb" ] || fail "the deck wrote no report $dir/$name.lyrdb, see $dir/$name.log"
   python3 scripts/antenna_strict/findings.py "$dir/$name.lyrdb" > "$dir/$name.txt" || fail "could not read $dir/$name.lyrdb"
 }
 
