@@ -33,8 +33,8 @@ pdn_inputs       := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LIBRARY)
 place_inputs     := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_enable.tcl flow/scan_stitch.tcl $(LIBRARY) $(SDC)
 cts_inputs       := $(BUILD)/place/place.odb flow/cts.tcl flow/scan_enable.tcl $(LIBRARY) $(SDC)
 grt_inputs       := $(BUILD)/cts/cts.odb flow/grt.tcl flow/diodes.tcl $(LIBRARY) $(SDC)
-route_inputs     := $(BUILD)/grt/grt.odb flow/route.tcl $(LIBRARY) $(SDC)
-eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/diodes.tcl flow/clock_repair.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
+route_inputs     := $(BUILD)/grt/grt.odb flow/route.tcl flow/antennas.tcl $(LIBRARY) $(SDC)
+eco_inputs       := $(BUILD)/route/route.odb flow/extract.tcl flow/eco.tcl flow/diodes.tcl flow/antennas.tcl flow/clock_repair.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 final_inputs     := $(BUILD)/eco/eco.odb flow/final.tcl flow/budgets.tcl flow/parasitics.tcl $(LIBRARY) $(SDC)
 
 STAGES := floorplan macros pins scan pdn place cts grt route eco final

@@ -5,6 +5,7 @@
 source flow/lib.tcl
 source flow/budgets.tcl
 source flow/diodes.tcl
+source flow/antennas.tcl
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 flow_begin eco $from
 flow_read_sdc 1
@@ -122,14 +123,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew, capacitance and fanout are repaired on the extracted wires, which
+# can run longer than the global route that the last repair read. Long wires
+# need no repeater of their own here, since their slew is known. The wires
+# that the repairs add have no estimate in this session: the second round,
+# on wires extracted again, repairs what the first round's buffers left.
+repair_design -slew_margin $flow(slew_margin_pct) -cap_margin $flow(cap_margin_pct)
+
 # Setup is repaired with the input budgets counted as sign-off counts them
 # at the slow corner, and hold with the budgets of both corners.
 flow_input_reference slow
 repair_timing -setup -setup_margin $flow(eco_setup_margin_ns) -repair_tns 100 -verbose
 flow_input_reference both
 
-# repair_design is left out here. Without estimates for the wires that it
-# adds, it took a fanout buffer with a 1.18 ns slew for a good one.
 repair_timing -hold -hold_margin $flow(eco_hold_margin_ns) -verbose
 
 # SRAM pins whose nets the repairs split get their diodes again.
@@ -184,14 +190,7 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(signal_layers)
 set route_args [list -output_drc $flow(dir)/${from}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $flow(antenna_margin)
-  detailed_placement
-  global_connect
-  detailed_route {*}$route_args
-  incr round
-}
+antenna_repair_routed $route_args $flow(dir)/${from}_antenna_repair.rpt
 check_antennas -report_file $flow(dir)/${from}_antenna.rpt
 
 filler_placement $flow(fill_cells)
