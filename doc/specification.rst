@@ -839,7 +839,10 @@ cell of 0.256 ns moves a path's clock arrival by 0.013 ns each way, against
 
 Data inputs are driven by ``sg13g2_buf_4`` and the clock ports by
 ``sg13g2_buf_8``. Every output drives 10 fF. Signals use Metal2 to Metal5
-and no signal runs above Metal5.
+and no signal runs above Metal5. Each repair after routing reads the
+extracted wires and holds slew and capacitance to 80% of their limits and
+fanout to its limit, and it holds every antenna ratio of the technology to
+85% of its limit.
 
 6 Changes 1 and 2
 =================

@@ -24,6 +24,10 @@ set flow(eco_sram_slew_ns)    0.55
 set flow(eco_sram_load_pf)    0.058
 set flow(eco_sram_buffer)     sg13g2_buf_4
 
+# The design's fanout and slew limits (constraints/func.sdc)
+set flow(eco_max_fanout)      8
+set flow(eco_max_slew_ns)     1.0
+
 # Sign-off holds the clock pins to 150 ps at the typical corner, which was
 # 0.72 times the slow corner's slew on run r07.
 set flow(eco_clock_slew_ns)   0.17
@@ -128,7 +132,38 @@ foreach inst [$block getInsts] {
 # need no repeater of their own here, since their slew is known. The wires
 # that the repairs add have no estimate in this session: the second round,
 # on wires extracted again, repairs what the first round's buffers left.
+# The timer counts an antenna diode in a net's fanout and sign-off does not.
+# A net over the fanout limit only through its diodes, with every pin's
+# slew inside the margin, is held from this repair, which would otherwise
+# split it with buffers that the setup repair after it cannot time.
+set held {}
+foreach diode [get_cells -filter "ref_name == $flow(pin_diode)"] {
+  set net [get_nets -of_objects [get_pins -of_objects $diode]]
+  if {$net eq "" || [dict exists $held [get_full_name $net]]} continue
+  set loads 0
+  set diodes 0
+  set slew 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $flow(pin_diode)} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > $flow(eco_max_fanout) || $loads + $diodes <= $flow(eco_max_fanout)} continue
+  if {$slew > (1.0 - $flow(slew_margin_pct) / 100.0) * $flow(eco_max_slew_ns)} continue
+  dict set held [get_full_name $net] $net
+}
+if {[dict size $held]} {
+  set_dont_touch [dict values $held]
+}
+puts "eco: [dict size $held] nets over the fanout limit only through their diodes held from repair_design"
 repair_design -slew_margin $flow(slew_margin_pct) -cap_margin $flow(cap_margin_pct)
+if {[dict size $held]} {
+  unset_dont_touch [dict values $held]
+}
 
 # Setup is repaired with the input budgets counted as sign-off counts them
 # at the slow corner, and hold with the budgets of both corners.
