@@ -13,10 +13,10 @@
 # arrival for -max and the early one for -min. Arrivals in ns:
 #
 #   Clock     Corner Reference pin                                   Early     Late
-#   axil_clk  slow   u_axil.write_data[28]$_DFF_PN0_/CLK            1.7248   1.9063
-#   axil_clk  fast   u_axil.read_word[0]$_DFF_PN0_/CLK              0.7197   0.7955
-#   clk       slow   u_mer.u_track.drift[6]$_DFF_PN0_/CLK           1.6750   1.8513
-#   clk       fast   u_mer.even_samples[40]$_DFF_PN0_/CLK           0.7362   0.8136
+#   axil_clk  slow   u_axil.write_data[28]$_DFF_PN0_/CLK            1.7253   1.9069
+#   axil_clk  fast   u_axil.read_word[0]$_DFF_PN0_/CLK              0.7199   0.7956
+#   clk       slow   u_axil.response_data[6]$_DFF_PN0_/CLK          1.6750   1.8513
+#   clk       fast   u_spine.stage_frame_time[89]$_DFF_PN0_/CLK     0.7363   0.8138
 #
 # Name the corner (slow or fast) in chevrotain_corner before this file is read.
 
@@ -76,31 +76,31 @@ set_load 0.010 [all_outputs]
 # Sample stream
 set sample_in  [get_ports {s_axis_sample_tdata[*] s_axis_sample_tvalid}]
 set sample_out [get_ports s_axis_sample_tready]
-set_input_delay  -clock clk -max [dict get {slow 5.1513 fast 4.1136} $::chevrotain_corner] $sample_in
-set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7362} $::chevrotain_corner] $sample_in
-set_output_delay -clock clk -max [dict get {slow 1.4487 fast 2.4864} $::chevrotain_corner] $sample_out
-set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7362} $::chevrotain_corner] $sample_out
+set_input_delay  -clock clk -max [dict get {slow 5.1513 fast 4.1138} $::chevrotain_corner] $sample_in
+set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7363} $::chevrotain_corner] $sample_in
+set_output_delay -clock clk -max [dict get {slow 1.4487 fast 2.4862} $::chevrotain_corner] $sample_out
+set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7363} $::chevrotain_corner] $sample_out
 
 # Frame time
 set frame_in [get_ports {frame_time[*]}]
-set_input_delay -clock clk -max [dict get {slow 5.6513 fast 4.6136} $::chevrotain_corner] $frame_in
-set_input_delay -clock clk -min [dict get {slow 1.6750 fast 0.7362} $::chevrotain_corner] $frame_in
+set_input_delay -clock clk -max [dict get {slow 5.6513 fast 4.6138} $::chevrotain_corner] $frame_in
+set_input_delay -clock clk -min [dict get {slow 1.6750 fast 0.7363} $::chevrotain_corner] $frame_in
 
 # Report stream
 set report_out [get_ports {m_axis_report_tdata[*] m_axis_report_tvalid}]
 set report_in  [get_ports m_axis_report_tready]
-set_output_delay -clock clk -max [dict get {slow 2.3487 fast 3.3864} $::chevrotain_corner] $report_out
-set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7362} $::chevrotain_corner] $report_out
-set_input_delay  -clock clk -max [dict get {slow 6.0513 fast 5.0136} $::chevrotain_corner] $report_in
-set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7362} $::chevrotain_corner] $report_in
+set_output_delay -clock clk -max [dict get {slow 2.3487 fast 3.3862} $::chevrotain_corner] $report_out
+set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7363} $::chevrotain_corner] $report_out
+set_input_delay  -clock clk -max [dict get {slow 6.0513 fast 5.0138} $::chevrotain_corner] $report_in
+set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7363} $::chevrotain_corner] $report_in
 
 # Scan chains 0 to 6
 set chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  -clock clk -max [dict get {slow 5.8513 fast 4.8136} $::chevrotain_corner] $chain_in
-set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7362} $::chevrotain_corner] $chain_in
-set_output_delay -clock clk -max [dict get {slow 2.1487 fast 3.1864} $::chevrotain_corner] $chain_out
-set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7362} $::chevrotain_corner] $chain_out
+set_input_delay  -clock clk -max [dict get {slow 5.8513 fast 4.8138} $::chevrotain_corner] $chain_in
+set_input_delay  -clock clk -min [dict get {slow 1.6750 fast 0.7363} $::chevrotain_corner] $chain_in
+set_output_delay -clock clk -max [dict get {slow 2.1487 fast 3.1862} $::chevrotain_corner] $chain_out
+set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7363} $::chevrotain_corner] $chain_out
 
 # =============================================================================
 # Clock axil_clk
@@ -109,16 +109,16 @@ set_output_delay -clock clk -min [dict get {slow -1.6750 fast -0.7362} $::chevro
 # Register interface
 set axil_in  [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
-set_input_delay  -clock axil_clk -max [dict get {slow 9.4063 fast 8.2955} $::chevrotain_corner] $axil_in
-set_input_delay  -clock axil_clk -min [dict get {slow 1.7248 fast 0.7197} $::chevrotain_corner] $axil_in
-set_output_delay -clock axil_clk -max [dict get {slow 5.5937 fast 6.7045} $::chevrotain_corner] $axil_out
-set_output_delay -clock axil_clk -min [dict get {slow -1.7248 fast -0.7197} $::chevrotain_corner] $axil_out
+set_input_delay  -clock axil_clk -max [dict get {slow 9.4069 fast 8.2956} $::chevrotain_corner] $axil_in
+set_input_delay  -clock axil_clk -min [dict get {slow 1.7253 fast 0.7199} $::chevrotain_corner] $axil_in
+set_output_delay -clock axil_clk -max [dict get {slow 5.5931 fast 6.7044} $::chevrotain_corner] $axil_out
+set_output_delay -clock axil_clk -min [dict get {slow -1.7253 fast -0.7199} $::chevrotain_corner] $axil_out
 
 # Scan chain 7
-set_input_delay  -clock axil_clk -max [dict get {slow 9.9063 fast 8.7955} $::chevrotain_corner] [get_ports {scan_in[7]}]
-set_input_delay  -clock axil_clk -min [dict get {slow 1.7248 fast 0.7197} $::chevrotain_corner] [get_ports {scan_in[7]}]
-set_output_delay -clock axil_clk -max [dict get {slow 6.0937 fast 7.2045} $::chevrotain_corner] [get_ports {scan_out[7]}]
-set_output_delay -clock axil_clk -min [dict get {slow -1.7248 fast -0.7197} $::chevrotain_corner] [get_ports {scan_out[7]}]
+set_input_delay  -clock axil_clk -max [dict get {slow 9.9069 fast 8.7956} $::chevrotain_corner] [get_ports {scan_in[7]}]
+set_input_delay  -clock axil_clk -min [dict get {slow 1.7253 fast 0.7199} $::chevrotain_corner] [get_ports {scan_in[7]}]
+set_output_delay -clock axil_clk -max [dict get {slow 6.0931 fast 7.2044} $::chevrotain_corner] [get_ports {scan_out[7]}]
+set_output_delay -clock axil_clk -min [dict get {slow -1.7253 fast -0.7199} $::chevrotain_corner] [get_ports {scan_out[7]}]
 
 # =============================================================================
 # Resets
