@@ -166,7 +166,7 @@ The base reads **SIGNOFF OPEN**, with ``size`` the only open check:
 
    SIGNOFF OPEN chevrotain (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
    (change 2, make signoff's run: stopped at 22:32 by the kernel, 25 checks passed, size open)
-   (change 2, second run: rtl, ir and lvs passed; drc still running at landing)
+   SIGNOFF OPEN chevrotain_eco2 (not signed off): 30 passed; open: size; not applicable: levels, faults, record
 
 On the base: ``electrical`` 28 of 28 (r21 failed 3 items), ``slack`` 57
 of 57 (setup +0.146 ns at the slow corner, ``u_log_high.u_macro/A_DOUT[58]``
@@ -186,7 +186,12 @@ of ``make signoff`` had stopped in their self-test, so this is the first
 run that held all of them at once. The same command, ``signoff run
 signoff/chevrotain_eco2.toml -D build=build --out
 build/signoff/chevrotain_eco2_rerun --record``, ran again alone on the
-same build from 23:18: by landing it had passed every check that the first run had passed, and ``rtl``, ``ir`` and ``lvs`` as well, with ``size`` open; ``drc`` was still running, so change 2 has no verdict in this record, and ``runs/signoff.csv`` holds the base's figures of r22 and change 2's of r20.
+same build from 23:18: it ended at 00:03:46 and read **SIGNOFF OPEN** with ``size`` the only
+open check (30 passed): setup +0.130 ns, hold +0.063 ns fast and +0.264
+ns slow, ``power`` 35.09 mW (clock 8.23 mW), ``ir`` 0.064%, ``drc`` 0
+markers in 2,743 s, ``lvs`` clean, ``rebuilt`` 7 of 7, ``coverage``
+99.26% lines and 98.60% branches, ``mutants`` 27 of 30 and 19 of 20,
+95,254 placed cells.
 
 ``make signoff``'s own checks:
 
@@ -220,8 +225,8 @@ same build from 23:18: by landing it had passed every check that the first run h
   ns, run by hand on r21's base database). The miss is listed in
   ``signoff/pending`` (``clock-spread-base``).
 
-``runs/signoff.csv`` holds the base's figures of r22, written by
-``--record``; change 2's rows are still r20's.
+``runs/signoff.csv`` holds r22's figures, written by ``--record``: the
+base's from ``make signoff``'s run, change 2's from its second run.
 
 6 Before and after
 ==================
@@ -236,7 +241,7 @@ slew over 1 ns, change 2        2 pins, 1.011 ns    none
 gates over ratio 200 (GDS)      1 in each, 202.20   none
 setup slack, slow, base         +0.148 ns           +0.146 ns
 hold slack, fast, base          +0.072 ns           +0.066 ns
-setup / hold, change 2          not read            +0.130 / +0.071 ns (flow)
+setup / hold, change 2          not read            +0.130 / +0.063 ns
 workload power, base            34.59 mW            34.59 mW
 clock power, base               8.07 mW             8.07 mW
 worst IR drop, base             0.118%              0.118%

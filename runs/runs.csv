@@ -68,3 +68,4 @@ r20,change 2 final,frozen 2368.80 x 1769.04,0.131,0.000,0.061,0,0,94028,1457486,
 r21,final,frozen 2368.80 x 1769.04,0.148,0.000,0.072,0,0,94706,1452532,58.1,r21_release_1.5.rst
 r21,change 2 final,frozen 2368.80 x 1769.04,,,,0,,,,,r21_release_1.5.rst
 r22,final,frozen 2368.80 x 1769.04,0.146,0.000,0.066,0,0,94775,1452957,58.1,r22_release_1.6.rst
+r22,change 2 final,frozen 2368.80 x 1769.04,0.130,0.000,0.063,0,0,95254,1464206,58.3,r22_release_1.6.rst

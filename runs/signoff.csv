@@ -42,17 +42,17 @@ chevrotain_eco2,bench_least_log_latency_cycles,432
 chevrotain_eco2,bench_log_latency_cycles,495
 chevrotain_eco2,bench_slot_clear_cycles,1546
 chevrotain_eco2,bench_sustained_end_ns,131629
-chevrotain_eco2,cell_area_um2,1.45749e+06
+chevrotain_eco2,cell_area_um2,1.46421e+06
 chevrotain_eco2,core_area_um2,4.1905e+06
 chevrotain_eco2,die_area_um2,4.28035e+06
 chevrotain_eco2,die_aspect,1.33333
 chevrotain_eco2,excepted_endpoints,38918
 chevrotain_eco2,exceptions,12
-chevrotain_eco2,hold_slack_ns,0.060668
+chevrotain_eco2,hold_slack_ns,0.062835
 chevrotain_eco2,max_delays_ns,24
 chevrotain_eco2,period_ns,8.333
-chevrotain_eco2,power_mw,35.0561
-chevrotain_eco2,setup_slack_ns,0.130517
+chevrotain_eco2,power_mw,35.0856
+chevrotain_eco2,setup_slack_ns,0.129529
 chevrotain_eco2,synth_cells,155162
 chevrotain_eco2,timed_endpoints,91565
-chevrotain_eco2,wire_length_um,4.77256e+06
+chevrotain_eco2,wire_length_um,4.78836e+06
